@@ -47,11 +47,18 @@ module frx_group_aligner
   logic [GROUPS-1:0][LANES-1:0] configured;
   logic [LANES-1:0][LANES-1:0]  configured_together;
 
+  // Rows of the two-level arrays pass through plain variables, and the
+  // registered comparison is a generate loop, because Icarus rejects a select
+  // below a loop index of a packed array.
+  logic [LANES-1:0]             group_members;
+  logic [LANES-1:0]             lane_partners;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < LANES; l++) begin
-        configured[g][l] = lane_member[l] && lane_group[l] == GROUP_BITS'(g);
+        group_members[l] = lane_member[l] && lane_group[l] == GROUP_BITS'(g);
       end
+      configured[g] = group_members;
     end
   end
 
@@ -59,8 +66,9 @@ module frx_group_aligner
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        configured_together[l][m] = (m != l) && lane_member[m] && lane_group[m] == lane_group[l];
+        lane_partners[m] = (m != l) && lane_member[m] && lane_group[m] == lane_group[l];
       end
+      configured_together[l] = lane_partners;
     end
   end
 
@@ -72,8 +80,8 @@ module frx_group_aligner
   logic [LANES-1:0][LANES-1:0] number_conflict;
   logic [LANES-1:0][LANES-1:0] instance_below;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_compare
+    always_ff @(posedge clk) begin
       for (int m = 0; m < LANES; m++) begin
         number_conflict[l][m] <= group_number[l] != group_number[m]
                               || instance_number[l] == instance_number[m];
@@ -85,16 +93,20 @@ module frx_group_aligner
   // Pairs are compared only once both lanes hold multiframe lock, because the
   // fields of an unlocked lane are still the reset values.
   logic [GROUPS-1:0] mismatch;
+  logic [LANES-1:0]  compared_members;
+  logic [LANES-1:0]  compared_conflicts;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      mismatch[g] = 1'b0;
+      mismatch[g]      = 1'b0;
+      compared_members = configured[g];
       for (int l = 0; l < LANES; l++) begin
+        compared_conflicts = number_conflict[l];
         for (int m = l + 1; m < LANES; m++) begin
           mismatch[g] = mismatch[g]
-                      | (configured[g][l] & configured[g][m]
+                      | (compared_members[l] & compared_members[m]
                          & multiframe_locked[l] & multiframe_locked[m]
-                         & number_conflict[l][m]);
+                         & compared_conflicts[m]);
         end
       end
     end
@@ -115,12 +127,16 @@ module frx_group_aligner
   logic [LANES-1:0]             stop_lane;
   logic                         start_any;
   logic                         stop_any;
+  logic [LANES-1:0]             scheduled_lanes;
+  logic [LANES-1:0]             start_members;
+  logic [LANES-1:0]             stop_members;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < LANES; l++) begin
-        scheduled[g][l] = schedule_active[l] && schedule_group[l] == GROUP_BITS'(g);
+        scheduled_lanes[l] = schedule_active[l] && schedule_group[l] == GROUP_BITS'(g);
       end
+      scheduled[g] = scheduled_lanes;
     end
   end
 
@@ -146,8 +162,10 @@ module frx_group_aligner
       start_lane[l] = 1'b0;
       stop_lane[l]  = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
-        start_lane[l] = start_lane[l] | (configured[g][l] & start_group[g]);
-        stop_lane[l]  = stop_lane[l]  | (scheduled[g][l] & stop_group[g]);
+        start_members = configured[g];
+        stop_members  = scheduled[g];
+        start_lane[l] = start_lane[l] | (start_members[l] & start_group[g]);
+        stop_lane[l]  = stop_lane[l]  | (stop_members[l] & stop_group[g]);
       end
     end
   end
@@ -187,21 +205,27 @@ module frx_group_aligner
   logic [GROUPS-1:0][3:0]          size_next;
   logic [LANES-1:0][LANE_BITS-1:0] rank_next;
   logic                            schedule_clk;
+  logic [LANES-1:0]                size_members;
+  logic [LANES-1:0]                rank_partners;
+  logic [LANES-1:0]                rank_below;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       size_next[g] = '0;
+      size_members = configured[g];
       for (int l = 0; l < LANES; l++) begin
-        size_next[g] = size_next[g] + 4'(configured[g][l]);
+        size_next[g] = size_next[g] + 4'(size_members[l]);
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      rank_next[l] = '0;
+      rank_next[l]  = '0;
+      rank_partners = configured_together[l];
+      rank_below    = instance_below[l];
       for (int m = 0; m < LANES; m++) begin
-        rank_next[l] = rank_next[l] + LANE_BITS'(configured_together[l][m] & instance_below[l][m]);
+        rank_next[l] = rank_next[l] + LANE_BITS'(rank_partners[m] & rank_below[m]);
       end
     end
   end
@@ -292,11 +316,15 @@ module frx_group_aligner
   logic [LANES-1:0]        holds_two;
   logic [GROUPS-1:0][1:0]  columns_next;
   logic [LANES-1:0][1:0]   lane_columns_next;
+  logic [COUNT_BITS-1:0]   lane_available;
+  logic [LANES-1:0]        column_members;
+  logic [1:0]              lane_columns_chosen;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      holds_one[l] = |available[l];
-      holds_two[l] = |available[l][COUNT_BITS-1:1];
+      lane_available = available[l];
+      holds_one[l]   = |available[l];
+      holds_two[l]   = |lane_available[COUNT_BITS-1:1];
     end
   end
 
@@ -318,7 +346,8 @@ module frx_group_aligner
     for (int l = 0; l < LANES; l++) begin
       lane_columns_next[l] = 2'd0;
       for (int g = 0; g < GROUPS; g++) begin
-        lane_columns_next[l] = lane_columns_next[l] | ({2{scheduled[g][l]}} & columns_next[g]);
+        column_members       = scheduled[g];
+        lane_columns_next[l] = lane_columns_next[l] | ({2{column_members[l]}} & columns_next[g]);
       end
     end
   end
@@ -327,11 +356,12 @@ module frx_group_aligner
   // one of three results, to keep the decision loop shallow.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      lane_columns_chosen = lane_columns_next[l];
       if (stop_lane[l]) begin
         available_next[l] = '0;
-      end else if (advance && lane_columns_next[l][1]) begin
+      end else if (advance && lane_columns_chosen[1]) begin
         available_next[l] = available_grown[l] - COUNT_BITS'(2);
-      end else if (advance && lane_columns_next[l][0]) begin
+      end else if (advance && lane_columns_chosen[0]) begin
         available_next[l] = available_grown[l] - COUNT_BITS'(1);
       end else begin
         available_next[l] = available_grown[l];

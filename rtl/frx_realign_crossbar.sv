@@ -39,8 +39,11 @@ module frx_realign_crossbar
   logic [LANES-1:0][3:0]        first_offset;
   logic [LANES-1:0][3:0]        second_offset;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  // Loops that write one lane's terms are generate loops, and rows read
+  // across an inner loop pass through plain variables, because Icarus rejects
+  // a select below a loop index of a packed array.
+  for (genvar l = 0; l < LANES; l++) begin : g_static
+    always_ff @(posedge clk) begin
       for (int g = 0; g < GROUPS; g++) begin
         lane_in_group[l][g] <= schedule_active[l] && schedule_group[l] == GROUP_BITS'(g);
       end
@@ -58,16 +61,20 @@ module frx_realign_crossbar
   // ==========================================================================
   // Columns per lane
   // ==========================================================================
-  logic [LANES-1:0] emits_one;
-  logic [LANES-1:0] emits_two;
+  logic [LANES-1:0]  emits_one;
+  logic [LANES-1:0]  emits_two;
+  logic [GROUPS-1:0] lane_groups;
+  logic [1:0]        group_columns;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       emits_one[l] = 1'b0;
       emits_two[l] = 1'b0;
+      lane_groups  = lane_in_group[l];
       for (int g = 0; g < GROUPS; g++) begin
-        emits_one[l] = emits_one[l] | (lane_in_group[l][g] & (schedule_columns[g] == 2'd1));
-        emits_two[l] = emits_two[l] | (lane_in_group[l][g] & schedule_columns[g][1]);
+        group_columns = schedule_columns[g];
+        emits_one[l]  = emits_one[l] | (lane_groups[g] & (schedule_columns[g] == 2'd1));
+        emits_two[l]  = emits_two[l] | (lane_groups[g] & group_columns[1]);
       end
     end
   end
@@ -83,23 +90,18 @@ module frx_realign_crossbar
   logic [LANES-1:0][1:0][8:0]       quad_sum;
   logic [LANES-1:0][16:0]           blocks_ahead;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int m = 0; m < LANES; m++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_ahead
+    for (genvar m = 0; m < LANES; m++) begin : g_term
+      always_comb begin
         lane_term[l][m][1] = ahead[l][m] & emits_one[m];
         lane_term[l][m][2] = ahead[l][m] & emits_two[m];
         lane_term[l][m][0] = ~lane_term[l][m][1] & ~lane_term[l][m][2];
       end
     end
-  end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      pair_sum[l]     = '0;
-      quad_sum[l]     = '0;
-      blocks_ahead[l] = '0;
-
-      for (int k = 0; k < 4; k++) begin
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+      always_comb begin
+        pair_sum[l][k] = '0;
         for (int a = 0; a < 3; a++) begin
           for (int b = 0; b < 3; b++) begin
             pair_sum[l][k][a+b] = pair_sum[l][k][a+b]
@@ -107,8 +109,11 @@ module frx_realign_crossbar
           end
         end
       end
+    end
 
-      for (int k = 0; k < 2; k++) begin
+    for (genvar k = 0; k < 2; k++) begin : g_quad
+      always_comb begin
+        quad_sum[l][k] = '0;
         for (int a = 0; a < 5; a++) begin
           for (int b = 0; b < 5; b++) begin
             quad_sum[l][k][a+b] = quad_sum[l][k][a+b]
@@ -116,7 +121,10 @@ module frx_realign_crossbar
           end
         end
       end
+    end
 
+    always_comb begin
+      blocks_ahead[l] = '0;
       for (int a = 0; a < 9; a++) begin
         for (int b = 0; b < 9; b++) begin
           blocks_ahead[l][a+b] = blocks_ahead[l][a+b] | (quad_sum[l][0][a] & quad_sum[l][1][b]);
@@ -130,13 +138,15 @@ module frx_realign_crossbar
   // ==========================================================================
   logic [SOURCES-1:0]                source_valid;
   logic [SOURCES-1:0][POSITIONS-1:0] source_position;
+  logic [16:0]                       lane_blocks_ahead;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      lane_blocks_ahead      = blocks_ahead[l];
       source_valid[2*l]      = emits_one[l] | emits_two[l];
       source_valid[2*l+1]    = emits_two[l];
-      source_position[2*l]   = POSITIONS'(blocks_ahead[l][POSITIONS-1:0] << first_offset[l]);
-      source_position[2*l+1] = POSITIONS'(blocks_ahead[l][POSITIONS-1:0] << second_offset[l]);
+      source_position[2*l]   = POSITIONS'(lane_blocks_ahead[POSITIONS-1:0] << first_offset[l]);
+      source_position[2*l+1] = POSITIONS'(lane_blocks_ahead[POSITIONS-1:0] << second_offset[l]);
     end
   end
 
@@ -176,14 +186,16 @@ module frx_realign_crossbar
   // Output positions
   // ==========================================================================
   for (genvar p = 0; p < POSITIONS; p++) begin : g_position
-    logic               select_clk;
-    logic [SOURCES-1:0] select_next;
-    logic [SOURCES-1:0] select;
+    logic                 select_clk;
+    logic [SOURCES-1:0]   select_next;
+    logic [SOURCES-1:0]   select;
+    logic [POSITIONS-1:0] candidate_positions;
 
     // R2 one-hot select
     always_comb begin
       for (int s = 0; s < SOURCES; s++) begin
-        select_next[s] = source_valid[s] & source_position[s][p];
+        candidate_positions = source_position[s];
+        select_next[s]      = source_valid[s] & candidate_positions[p];
       end
     end
 

@@ -65,16 +65,23 @@ module frx_skew_buffer
   written_block_t             second_block;
   logic [1:0]                 incoming_count;
 
+  // Each block passes through a plain variable because Icarus rejects a
+  // select below a loop index of a packed array.
+  logic [BLOCK_BITS-1:0]      incoming_raw;
+  written_block_t             incoming_block;
+
   always_comb begin
     incoming_kept = in_keep & {2{in_valid}};
     for (int i = 0; i < 2; i++) begin
-      incoming[i].payload          = in_block[i][BLOCK_BITS-1:2];
-      incoming[i].control          = in_block[i][1:0] == SYNC_CONTROL;
-      incoming[i].slot             = in_slot[i];
-      incoming[i].parity           = ^in_block[i][BLOCK_BITS-1:2];
-      incoming[i].calendar         = in_calendar[i];
-      incoming[i].frame_start      = in_frame_start[i];
-      incoming[i].multiframe_start = in_multiframe_start[i];
+      incoming_raw                    = in_block[i];
+      incoming_block.payload          = incoming_raw[BLOCK_BITS-1:2];
+      incoming_block.control          = incoming_raw[1:0] == SYNC_CONTROL;
+      incoming_block.slot             = in_slot[i];
+      incoming_block.parity           = ^incoming_raw[BLOCK_BITS-1:2];
+      incoming_block.calendar         = in_calendar[i];
+      incoming_block.frame_start      = in_frame_start[i];
+      incoming_block.multiframe_start = in_multiframe_start[i];
+      incoming[i]                     = incoming_block;
     end
     first_block    = incoming_kept[0] ? incoming[0] : incoming[1];
     second_block   = incoming[1];
@@ -432,6 +439,7 @@ module frx_skew_buffer
 
   logic                     capture;
   staged_block_t [3:0]      captured;
+  staged_block_t            captured_block;
   logic [3:0]               parity_mismatch;
 
   always_ff @(posedge clk) begin
@@ -448,12 +456,13 @@ module frx_skew_buffer
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      captured[j].payload  = read_payload[PAYLOAD_BITS*j +: PAYLOAD_BITS];
-      captured[j].control  = read_flags[7*j];
-      captured[j].slot     = read_flags[7*j+1 +: SLOT_BITS];
-      captured[j].calendar = (read_flags[28] && 2'(j) >= read_flags[30:29]) ? read_flags[33]
-                                                                             : read_flags[32];
-      parity_mismatch[j]   = ^read_payload[PAYLOAD_BITS*j +: PAYLOAD_BITS] ^ read_flags[7*j+6];
+      captured_block.payload  = read_payload[PAYLOAD_BITS*j +: PAYLOAD_BITS];
+      captured_block.control  = read_flags[7*j];
+      captured_block.slot     = read_flags[7*j+1 +: SLOT_BITS];
+      captured_block.calendar = (read_flags[28] && 2'(j) >= read_flags[30:29]) ? read_flags[33]
+                                                                                : read_flags[32];
+      captured[j]             = captured_block;
+      parity_mismatch[j]      = ^read_payload[PAYLOAD_BITS*j +: PAYLOAD_BITS] ^ read_flags[7*j+6];
     end
   end
 
