@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 
 RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint model-test bench mutants coverage early checks ci clean
+.PHONY: all lint model-test bench xprop mutants coverage early checks ci clean
 
 all: place
 
@@ -34,6 +34,9 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
+xprop:
+	$(PYTHON) scripts/xprop_run.py --out $(BUILD)/xprop $(XPROP_ARGS)
+
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
@@ -52,6 +55,22 @@ checks:
 	$(PYTHON) scripts/check_cells.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --approved $(CELL_SET)/approved.txt
 	$(PYTHON) scripts/check_cells.py --netlist $(FLOW_RESULTS)/3_place.odb --approved $(CELL_SET)/approved.txt
 	$(MAKE) --no-print-directory check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run from the RTL to GDS, the hand-off views, the project's own
+# checks of the final layout and the sign-off command. Every check runs even
+# when an earlier one fails.
+.PHONY: signoff signoff-run final-checks
+
+signoff: layout
+	$(MAKE) --no-print-directory -k handoff final-checks signoff-run
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+final-checks: check-cells-final check-pins-final check-floorplan-final scan-shift-final xprop sram-offsets
 
 # ----------------------------------------------------------------------------
 # Continuous integration

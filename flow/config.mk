@@ -33,6 +33,8 @@ export CORNER                 = WC
 export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Read only by the one-corner reports of the final layout
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================================
 # Synthesis
@@ -109,11 +111,21 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_SDC_FILE           = $(PROJECT_DIR)/flow/constraints/frx_func.sdc
+export CLOCK_BALANCE         ?= 0
+export GATE_SPLIT_SIZE       ?= 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/port_clock_trim.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_global_report.tcl
 export ROUTE_IMAGE_DIR        = $(WORK_HOME)
+
+# ============================================================================
+# Detailed route and final report
+# ============================================================================
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_picture.tcl
+export SKIP_REPORT_METRICS    = 1

@@ -78,6 +78,21 @@ route-global: $(CELL_SET)/dont_use.txt
 	$(ORFS) SKIP_REPORT_METRICS=1 do-grt
 
 # ----------------------------------------------------------------------------
+# Detailed route, final report and GDS
+# ----------------------------------------------------------------------------
+.PHONY: route-detail finish layout
+
+route-detail: $(CELL_SET)/dont_use.txt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: $(CELL_SET)/dont_use.txt
+	$(ORFS) do-finish do-gds
+
+# Every stage from the RTL, each one only where its inputs are newer
+layout: $(CELL_SET)/dont_use.txt
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 # The database has no rule here, so the target only needs it to exist.
@@ -87,3 +102,61 @@ SCAN_BUILD ?= $(FLOW_ROOT)/build/scan_shift
 
 scan-shift: $(FLOW_RESULTS)/4_cts.odb
 	python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py --odb $< --build $(SCAN_BUILD)
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# The bumps depend on the die and the M9 straps only, so the configuration
+# file is committed and rebuilt by hand after a floorplan change.
+.PHONY: power-sources
+
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	ODB=$< OUT=$(FLOW_ROOT)/signoff/frx_deinterleaver.power.toml \
+	  openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Final layout checks and hand-off views
+# ----------------------------------------------------------------------------
+# Each corner is read in a session of its own, because with several loaded
+# the clock latencies and the fast model's delays mix.
+HANDOFF      ?= $(FLOW_ROOT)/build/handoff
+FINAL_SCRIPT  = $(ORFS) SKIP_REPORT_METRICS=1
+
+.PHONY: sram-offsets handoff check-cells-final check-pins-final check-floorplan-final scan-shift-final
+
+sram-offsets: $(CELL_SET)/dont_use.txt
+	status=0; \
+	for corner in slow typical fast; do \
+	  $(FINAL_SCRIPT) CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/final_offsets.tcl \
+	    RUN_LOG_NAME_STEM=6_sram_offsets_$$corner run || status=1; \
+	done; \
+	exit $$status
+
+handoff: $(CELL_SET)/dont_use.txt
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(FINAL_SCRIPT) CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_$$corner run || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/frx_deinterleaver.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/frx_deinterleaver.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/frx_deinterleaver_flow.sdc
+	cp $(FLOW_ROOT)/flow/constraints/frx_func.sdc $(FLOW_ROOT)/flow/constraints/frx_shift.sdc $(HANDOFF)/
+	cp $(FLOW_ROOT)/scripts/cell_set.py $(FLOW_ROOT)/pins/*.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+check-cells-final:
+	python3 $(FLOW_ROOT)/scripts/check_cells.py --netlist $(FLOW_RESULTS)/6_final.odb \
+	  --approved $(CELL_SET)/approved.txt
+
+check-pins-final:
+	python3 $(FLOW_ROOT)/scripts/check_pin_order.py --odb $(FLOW_RESULTS)/6_final.odb
+
+check-floorplan-final:
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --results $(FLOW_RESULTS) \
+	  --config $(FLOW_CONFIG) --placed 6_final.odb
+
+scan-shift-final:
+	python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --build $(FLOW_ROOT)/build/scan_shift_final

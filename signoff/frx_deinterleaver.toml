@@ -2,8 +2,17 @@
 # frx_deinterleaver.toml   sign-off configuration of the deinterleaver
 # ----------------------------------------------------------------------------
 
-include = ["signoff/frx_deinterleaver.limits.toml", "signoff/frx_deinterleaver.timing.toml"]
+include = ["signoff/frx_deinterleaver.limits.toml", "signoff/frx_deinterleaver.timing.toml",
+           "signoff/frx_deinterleaver.power.toml"]
 design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/asap7/frx_deinterleaver/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/frx_deinterleaver/base/6_final.odb"
+gds   = "build/flow/results/asap7/frx_deinterleaver/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

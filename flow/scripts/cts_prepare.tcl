@@ -23,6 +23,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "SRAM clock pins taken off the tree: $detached"
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+if { $::env(GATE_SPLIT_SIZE) > 0 } {
+  source [file join [file dirname [info script]] clock_gate_split.tcl]
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Core reset
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] reset_tree.tcl]

@@ -18,7 +18,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
-source [file join $scripts clock_balance.tcl]
+if { $::env(CLOCK_BALANCE) } {
+  source [file join $scripts clock_balance.tcl]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clocks

@@ -1,0 +1,141 @@
+# ============================================================================
+# port_clock_trim.tcl   port registers clocked near the mean arrival
+# ============================================================================
+
+# The port budgets count from the mean register arrival, and sign-off holds
+# the registers on port paths close to it at every corner. The tree leaves
+# them spread over about 70 ps either side. Early ones get a delay buffer on
+# their clock pins, and late ones move one buffer up their own branch, never
+# above a clock gate. Each pass measures again.
+
+source [file join [file dirname [info script]] port_arrivals.tcl]
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# A delay buffer adds about 22 ps and a move up takes 40 to 60 ps away, so
+# a register moves up only when it is well past the mean.
+set trim_early -15.0
+set trim_late   25.0
+set trim_cell   BUFx2_ASAP7_75t_R
+
+# Offset of each port register pin from the mean, at the worse corner
+proc trim_offsets {} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins means
+  set offsets [dict create]
+  foreach name [port_register_pins] {
+    set pin [sta::find_pin $name]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if { $edge == "" } {
+      continue
+    }
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    if { ![dict exists $times core_clk] } {
+      continue
+    }
+    set worst 0.0
+    dict for {corner seconds} [dict get $times core_clk] {
+      set offset [expr { ($seconds - [dict get $means $corner]) * 1e12 }]
+      if { abs($offset) > abs($worst) } {
+        set worst $offset
+      }
+    }
+    dict set offsets $name $worst
+  }
+  return $offsets
+}
+
+proc trim_iterm {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr { $slash - 1 }]]]
+  return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+}
+
+proc trim_report {label offsets} {
+  set values [dict values $offsets]
+  set outside 0
+  foreach value $values {
+    if { abs($value) > 30.0 } {
+      incr outside
+    }
+  }
+  puts [format "%s: %d port registers, %.1f to %.1f ps from the mean, %d beyond 30 ps" \
+    $label [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside]
+}
+
+estimate_parasitics -placement
+set offsets [trim_offsets]
+trim_report "Port clock trim before" $offsets
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set early [dict create]
+  set moved 0
+  dict for {name offset} $offsets {
+    if { $offset >= $trim_early && $offset <= $trim_late } {
+      continue
+    }
+    set iterm [trim_iterm $name]
+    set net [$iterm getNet]
+    if { $offset < 0 } {
+      dict lappend early [$net getName] [list $iterm $offset]
+      continue
+    }
+
+    # Late: one level up, if the leaf net is driven by a tree buffer
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![string match BUF* [$master getName]] } {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if { $upper == "NULL" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    incr moved
+  }
+
+  # The estimate must see the moves before insert_buffer edits the same
+  # nets, or the next estimate stops on an inconsistent state (EST-0104).
+  estimate_parasitics -placement
+
+  # Early: one delay buffer for each leaf net's early group, a step at a time
+  set inserted 0
+  dict for {net_name members} $early {
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member iterm offset
+      set box [[$iterm getInst] getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $trim_cell -load_pins $pins \
+      -location [list [expr { $x / $count / double($micron) }] [expr { $y / $count / double($micron) }]] \
+      -buffer_name port_clock
+    set new_net [[lindex [lindex $members 0] 0] getNet]
+    $new_net setSigType CLOCK
+    incr inserted
+  }
+  puts "Port clock trim pass $pass: $moved moved up, $inserted delay buffers"
+  if { !$moved && !$inserted } {
+    break
+  }
+  estimate_parasitics -placement
+  set offsets [trim_offsets]
+  trim_report "Port clock trim after pass $pass" $offsets
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
