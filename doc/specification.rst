@@ -281,7 +281,40 @@ chains and gives the read path the same time back. The macro clock pins are
 taken off the tree builder's macro tree and hung on the register tree with a
 measured offset.
 
-5.2 Crossings
+5.2 Clock tree
+--------------
+
+Both trees are built from RVT BUFx4, BUFx8 and BUFx12 against the M5 wire
+resistance, because the tree is routed on M5 and the platform's clock wire
+estimate is about 2.7 times higher. Four steps are the project's own.
+
+=============================== ==============================================
+Step                            Purpose
+=============================== ==============================================
+Clock gate split                every core_clk gate with more than 32
+                                registers, except the 32 output-stage gates,
+                                is cloned once for each placed cluster of at
+                                most 32, with the same enable, test enable
+                                and clock
+SRAM clock pins                 taken off before the tree and hung on the
+                                ungated register tree after it, each through
+                                its own buffer at a measured tap
+Core reset                      the synchroniser's fan-out of about 3,300
+                                sinks is rebuilt as a three-level buffer tree
+                                by bisection before the tree
+Port register trim              before global route, registers on port paths
+                                are moved to within 30 ps of the mean
+                                register arrival
+=============================== ==============================================
+
+A clock gate is clocked earlier than its registers by its own delay and the
+levels below it, and its enable is checked that much earlier than a
+register's data would be. Without the split the gap reached 420 ps and the
+enable paths set the worst slack. The output-stage gates are left whole
+because ``client_ready`` enables all of them, and its budget after the 423 ps
+input delay leaves about 170 ps, which more clones on that net would use up.
+
+5.3 Crossings
 -------------
 
 Every crossing uses the handshake of section 4.6. The crossing signals are
@@ -300,7 +333,7 @@ access_write, _address, _data    ring        core       held, qualified by reque
 access_read_data, _refused       core        ring       held, qualified by acknowledge
 ================================ =========== ========== ==========================
 
-5.3 Resets
+5.4 Resets
 ----------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each passes a
@@ -312,7 +345,7 @@ section 8. The 40 ns cover the two synchroniser stages of both domains and the
 ring side's view of a core reset, which crosses through its own synchroniser
 before the ring node refuses core accesses and closes an open request.
 
-5.4 Modes
+5.5 Modes
 ---------
 
 There are two modes. In ``func`` the block runs at its functional clocks with
@@ -491,3 +524,20 @@ already the smallest that carries 800G, so the planned sizes are corrected here
 to the measured ones rather than the design being cut. The standard-cell area is
 14,200 um2 against the planned 8,300 to 9,000, which sizes the core at
 345.5 x 216.0 um for 53%.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at the commit that declares this section. Later RTL changes
+need a reason from a report, a review or a failing test, and each is recorded
+in the run log. The outline below is fixed with it and is the one that the
+first full pass was laid out in.
+
+=================== =====================================================
+Item                Value
+=================== =====================================================
+Die                 351.972 x 222.480 um, origin at 0, 0
+Core                4.320, 4.320 to 349.812, 220.320 (345.492 x 216.000 um)
+Aspect              1.600, long side south
+Utilization         53% of the synthesized cells and macros over the core
+=================== =====================================================

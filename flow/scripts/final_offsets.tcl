@@ -46,6 +46,10 @@ puts $file "SRAMs outside the window: $outside of [llength $lines]"
 close $file
 puts [join $lines "\n"]
 puts "SRAMs outside the window at $corner: $outside of [llength $lines]"
+
+# Port registers against the mean, for the record; sign-off judges them
+source [file join [file dirname [info script]] port_arrivals.tcl]
+
 if { $outside } {
   exit 1
 }

@@ -23,6 +23,7 @@ foreach corner {slow fast} {
 }
 report_clock_skew
 source [file join [file dirname [info script]] sram_offsets.tcl]
+source [file join [file dirname [info script]] port_arrivals.tcl]
 report_cell_usage
 report_design_area
 

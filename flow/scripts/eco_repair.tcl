@@ -1,0 +1,87 @@
+# ============================================================================
+# eco_repair.tcl   timing repair on the routed database, extracted RC
+# ============================================================================
+
+# Reads the final database of the base variant with the sign-off run's own
+# parasitics, one SPEF for each corner, repairs what the extracted layout
+# misses, routes the touched nets again and writes 6_1_fill.odb of the eco
+# variant, from which the flow makes the final report and the GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+set base    $::env(ECO_BASE_RESULTS)
+set spefs   $::env(ECO_SPEF_DIR)
+read_db $base/6_final.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+read_spef -corner slow $spefs/SS.spef
+read_spef -corner fast $spefs/FF.spef
+
+puts "Before the repair, extracted"
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked, so that only new and resized cells move.
+set block [ord::get_db_block]
+remove_fillers
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+
+# Wires of every net whose pins changed are taken out and routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added, $touched wires taken out"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+file mkdir $::env(RESULTS_DIR)
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
