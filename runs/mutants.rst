@@ -52,3 +52,77 @@ survivors                    9            4
 
 The same change added the 2 us outage of PHY 1 to the stall run. Not run with
 the new bench in this record: gate-level simulation.
+
+==================================================
+Run R15: draw after the Icarus rewrite of the RTL
+==================================================
+
+The rewrite of ``frx_group_aligner.sv`` for Icarus (commit 7a11783) changes no
+behaviour, but it changes the text of the expressions, and so the draw. On the
+bench of commit 91697a6 the mutation check passed its bars with five
+survivors. Survivors 96 and 104 are the mutants of R6 under the same numbers,
+and keep the answers given above. The three new ones were read against their
+RTL lines and the datasheet.
+
+=== ============================================================ =========================================
+No. Change                                                       Answer
+=== ============================================================ =========================================
+19  bit 9 of lane 0's segment counter inverted at every load     no test: the counter is read only an even
+    (``frx_overhead_lock.sv:260``, the arm out of reset)         number of transfers after a load
+20  lane 4's membership of group index 3 inverted in the         lane 5 joins index 3 alone while lane 4,
+    comparison of the pair of lanes 4 and 5                      in index 6, carries another group number,
+                                                                 and index 3 must start with no mismatch
+                                                                 (groups)
+25  lane 1 always counted as a member of group index 6 in the    no test: the counts stay even, so one
+    one-column decision                                          column never occurs (as survivor 22)
+96  stored marker position forced on                             no test, as in R6
+104 group size reloaded while started                            no test, as in R6
+=== ============================================================ =========================================
+
+The sign-off note places survivor 19 in ``if (reset)``, but the inverted pin is
+the arm taken out of reset. Unlike survivor 17 it therefore acts on every load
+of the counter and not on its reset value. It survives all the same, because
+the counter is read only when block 0 of a transfer sits at slot 18 or 19. A
+load leaves block 0 at slot 0 or 1 in the next transfer, and every transfer
+moves two slots, so each read comes an even number of transfers after the last
+load, where bit 9 has been inverted twice. The free run from reset to the first
+candidate is the exception, but a hunting lane keeps no block and the candidate
+reloads the whole position.
+
+Survivor 25 can only turn a one-column decision into none. One column needs a
+member holding exactly one block, and that cannot happen while every start
+position is 0 (the invariant of survivors 22 and 96), since each counted read
+then adds four blocks and each step takes two.
+
+Survivor 20 can reach the status registers. With it, group index 3 compares
+lane 4 with lane 5 when lane 4 is not a member, and skips the pair when it is.
+No run had lane 5 in index 3 next to a locked lane 4 of another group. The
+groups run now ends by moving lane 5 into index 3 alone, and with the mutant
+index 3 reports a mismatch and never starts.
+
+::
+
+    ERROR groups cycle 12305 ring 2316: group index 3 did not start within 200 cycles
+    ERROR groups cycle 12592 ring 2371: register 140 reads 00520852, expected 0052005a under mask ffffffff
+    BENCH FAIL: 4 errors in test groups
+
+Both invariants were held by display checks on a scratch copy of the RTL over
+all eleven runs. A copy of the segment counter with the mutant's inversion was
+compared with the counter at 40,296 reads in lock or as a candidate and never
+differed. No group took one column and no count was odd in 51,915 cycles with a
+group started. This is evidence, not a proof.
+
+============================ ============ ============
+Figure                       Before       After
+============================ ============ ============
+caught, all modules          90.0%        93.3%
+caught, control logic        90.0%        90.0%
+survivors                    5            4
+============================ ============ ============
+
+With the new bench, ``signoff run signoff/frx_deinterleaver.toml --only
+lock,design,bench`` passed, with every run at BENCH PASS and the throughput
+figure at 832.1 Gb/s. The groups run now takes 13,742 cycles, against a
+watchdog raised from 14,000 to 18,000, and the bench keeps its eleven runs.
+Coverage passed again with the new bench (``make coverage``). Gate-level
+simulation was not run with it.

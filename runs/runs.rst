@@ -36,6 +36,13 @@ R7    global route                 GRT        -45.3      -5,339    -5.8   0     
 R8    clean checkout, 9d4eda4      placement  +3.2       0         \-     0        \-    41,569     this table
 R9    gate balancing, reset tree   CTS, stop  -661.9     -192,665  -236.1 \-       \-    \-         cts_second
 R10   scan shift of the R7 tree    simulation \-         \-        \-     \-       \-    \-         scan_shift
+R11   R9's balancing, fixed        CTS, stop  -46.2      \-        -92.8  \-       \-    \-         cts_third
+R12   plain tree, reset tree       CTS        -28.8      -36.3     met    \-       \-    43,086     cts_third
+R13   every clock gate split       CTS        -57.1      -2,823    met    \-       \-    43,090     cts_third
+R14   new RTL, placement           placement  -54.2      -657      \-     0        \-    41,621     cts_third
+R14   split gates, port trim       CTS        +0.1       0         met    \-       \-    43,336     cts_third
+R14   global route, repair         GRT        -1.0       -1.0      met    0        \-    43,482     cts_third
+R15   mutants after the rewrite    bench      \-         \-        \-     \-       \-    \-         mutants
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed

@@ -1946,7 +1946,7 @@ module frx_tb;
     int          group_of  [LANES] = '{1, 4, 1, 4, 6, 1, 6, 1};
     bit          member_of [LANES] = '{1, 1, 1, 1, 0, 1, 1, 1};
     logic [19:0] number_of [GROUPS];
-    max_cycles = 14_000;
+    max_cycles = 18_000;
     min_blocks = 4_000;
     bring_up(1);
     for (int g = 0; g < GROUPS; g++) number_of[g] = 20'(random32()) | 20'h1;
@@ -2013,6 +2013,21 @@ module frx_tb;
     check_group_status(8'h52, 8'h00, 8'h52);
     for (int l = 0; l < LANES; l++) if (l != 5) check_running_lane(l);
     reg_expect(ADDR_LANE_STATUS + 12'd5, lane_status(5, 1, 0, 4'h0));
+
+    // Lane 5 joins index 3 alone. Lane 4 carries another group number, and
+    // only index 6 compares it, so index 3 must start without a mismatch.
+    if (lane_group_number[4] == lane_group_number[5]) fail("bench: lanes 4 and 5 share a group number");
+    for (int g = 0; g < GROUPS; g++) session_expect_mf[g] = 4;
+    reg_write(ADDR_LANE_CONFIG + 12'd5, 32'h0000_0007);
+    reg_expect(ADDR_LANE_CONFIG + 12'd5, 32'h0000_0007);
+    wait_started(1, 3, 5_000);
+    wait_started(4, 3, 200);
+    wait_started(6, 3, 200);
+    wait_started(3, 1, 200);
+    if (session_size[3] != 1) fail("group index 3 did not start with lane 5 alone");
+    wait_lane_at(0, 4, 4);
+    check_group_status(8'h5A, 8'h00, 8'h52);
+    for (int l = 0; l < LANES; l++) check_running_lane(l);
     drain_and_check();
   endtask
 
