@@ -536,8 +536,8 @@ first full pass was laid out in.
 =================== =====================================================
 Item                Value
 =================== =====================================================
-Die                 351.972 x 222.480 um, origin at 0, 0
-Core                4.320, 4.320 to 349.812, 220.320 (345.492 x 216.000 um)
-Aspect              1.600, long side south
+Die                 352.188 x 222.480 um, origin at 0, 0
+Core                4.320, 4.320 to 350.028, 220.320 (345.708 x 216.000 um)
+Aspect              1.601, long side south
 Utilization         53% of the synthesized cells and macros over the core
 =================== =====================================================

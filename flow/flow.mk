@@ -160,3 +160,19 @@ check-floorplan-final:
 scan-shift-final:
 	python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py --odb $(FLOW_RESULTS)/6_final.odb \
 	  --build $(FLOW_ROOT)/build/scan_shift_final
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repairs the final layout of the base variant with its extracted parasitics
+# and writes a variant of its own, which then gets the final report and GDS.
+ECO_VARIANT   ?= eco
+ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/frx_deinterleaver/$(ECO_VARIANT)
+
+.PHONY: eco
+
+eco: $(CELL_SET)/dont_use.txt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_RESULTS=$(FLOW_RESULTS) \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

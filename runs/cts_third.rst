@@ -110,7 +110,37 @@ beyond 30 ps to none in two passes.
     Port clock trim before: 2432 port registers, -62.7 to 33.7 ps from the mean, 490 beyond 30 ps
     Port clock trim after pass 2: 2432 port registers, -30.0 to 27.6 ps from the mean, 0 beyond 30 ps
 
-5. Not done or left open
+5. R14 at global route
+======================
+
+R14's global route (``make route-global``, 8 threads, 34 minutes) ran the
+port trim first. It started from 14 port registers beyond 30 ps and left
+none after four passes (108 delay buffers, 2 moves), by the placement
+estimate. Routing has no overflow (M2 33.2%, M3 38.4%, M4 26.8%, M5 19.2%,
+M6 11.4%, M7 2.5%). The flow's repair then fixed 463 setup endpoints and
+added 1,756 hold buffers, and one setup endpoint is left at -1.0 ps.
+
+::
+
+    Port clock trim before: 2301 port registers, -69.1 to 25.1 ps from the mean, 14 beyond 30 ps
+    Port clock trim after pass 4: 2301 port registers, -20.9 to 26.1 ps from the mean, 0 beyond 30 ps
+    wns max -1.00
+    worst min at fast      9.3 ps
+
+The global-route report also shows a fault of the gate split: each clone's
+SE pin was tied to the scan-enable net of its original gate, and both the
+tree stage and the route stage skip ``repair_design`` on that net, because the
+functional SDC holds ``scan_en`` at 0. The SE pins see up to 1.67 ns of
+slew against the 320 ps limit (981 SE pins and 28 pins of the enable tree
+itself). The tree and route stages now lift the case
+analysis around their ``repair_design``, as placement already did, and the
+ECO script does the same for R14's routed database.
+
+::
+
+    g_lane[5].u_buffer.u_sram_data_gate.u_icg_split15/SE  320.00 1666.50 -1346.50 (VIOLATED)
+
+6. Not done or left open
 ========================
 
 The SRAM lead window is still missed in about half the corners, because the

@@ -2,22 +2,22 @@
 # eco_repair.tcl   timing repair on the routed database, extracted RC
 # ============================================================================
 
-# Reads the final database of the base variant with the sign-off run's own
-# parasitics, one SPEF for each corner, repairs what the extracted layout
-# misses, routes the touched nets again and writes 6_1_fill.odb of the eco
-# variant, from which the flow makes the final report and the GDS.
+# Reads the final database of the base variant with its extracted
+# parasitics, repairs what the extracted layout misses, routes the touched
+# nets again and writes 6_1_fill.odb of the eco variant, from which the flow
+# makes the final report and the GDS. ASAP7 has one set of extraction rules,
+# so the one SPEF serves both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-set base    $::env(ECO_BASE_RESULTS)
-set spefs   $::env(ECO_SPEF_DIR)
+set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-read_spef -corner slow $spefs/SS.spef
-read_spef -corner fast $spefs/FF.spef
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
 
 puts "Before the repair, extracted"
 report_wns -max
@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# scan_en is held at 0 by the SDC, and repair_design skips a constant net
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

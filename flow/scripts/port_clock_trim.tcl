@@ -139,3 +139,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement
+
+# The stage's own repair_design must reach the scan_en tree, so the case
+# analysis is lifted until the POST hook sets it again.
+source [file join [file dirname [info script]] scan_enable_free.tcl]

@@ -41,8 +41,12 @@ report_clock_skew
 # Repair
 # ----------------------------------------------------------------------------
 # The scan port buffers drive long wires to the west edge, and the flow runs
-# no repair_design between placement and global route.
+# no repair_design between placement and global route. The SDC holds scan_en
+# at 0, and repair_design skips a constant net, so the split gates' new SE
+# loads would keep their slew. The case analysis is lifted for this step.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 repair_timing_helper -hold
 

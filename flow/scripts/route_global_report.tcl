@@ -8,6 +8,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 set reports $::env(REPORTS_DIR)
 
+# scan_en was released in the PRE hook, and the SDC written next must hold it
+set_case_analysis 0 [get_ports scan_en]
+
 puts "Slow corner with global-route parasitics"
 report_wns -max
 report_tns -max
