@@ -492,6 +492,20 @@ transcoding, CRC-16, overhead frames, lane lock and the group packing order. It
 writes the transcode and CRC vectors that the testbench reads, and its own
 tests hold the committed vectors to the generator.
 
+9.4 Four-state reset check
+--------------------------
+
+A short Icarus run (``make xprop``) starts the RTL from all-unknown registers
+and SRAM contents, holds both resets for the minimum 40 ns with
+``client_ready`` and both PCS valids low, and from the third clock edge after
+each reset checks ``client_valid`` in every core cycle and ``ring_out_valid``
+in every ring cycle for unknown values, with the ring word's kind and hop
+whenever it is valid. It repeats the check with ``client_ready`` high, after a
+second core reset alone, and on four ring requests whose replies it checks.
+The clock gate model holds its output unknown while its latched enable is
+unknown, so a gate that a reset does not reach shows up as unknown data. Run
+without the resets, the check fails.
+
 10. Measured sizes
 ==================
 

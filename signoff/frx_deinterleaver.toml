@@ -6,6 +6,10 @@ include = ["signoff/frx_deinterleaver.limits.toml", "signoff/frx_deinterleaver.t
            "signoff/frx_deinterleaver.power.toml"]
 design  = "design.json"
 
+# About 124,000 placed instances, over twice the size that the tools'
+# time-outs were set for
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
