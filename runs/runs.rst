@@ -43,6 +43,7 @@ R14   new RTL, placement           placement  -54.2      -657      \-     0     
 R14   split gates, port trim       CTS        +0.1       0         met    \-       \-    43,336     cts_third
 R14   global route, repair         GRT        -1.0       -1.0      met    0        \-    43,482     cts_third
 R15   mutants after the rewrite    bench      \-         \-        \-     \-       \-    \-         mutants
+R16   clean checkout, 3fc729a      placement  -54.2      -657      \-     0        \-    41,621     this table
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -51,4 +52,8 @@ continuous-integration script run on a fresh clone of commit cc6cdbb with an
 empty build folder: every step passed in 38 minutes, and its figures equal
 those of R4. R8 repeats it on 9d4eda4, after the bench gained the survivor
 tests of R6: the nine steps passed again, with the same flow figures, 832.1
-Gb/s on the bench, and coverage and mutants at their bars.
+Gb/s on the bench, and coverage and mutants at their bars. R16 repeats it on
+3fc729a, the frozen RTL, with the Icarus check as a tenth step: all ten passed
+in 30 minutes with three jobs and three flow threads, beside R14's detailed
+route. Its placement equals R14's, whose -54.2 ps lies on the crossing
+bounds with ideal clocks and is repaired after the tree.
