@@ -24,12 +24,6 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-stage reset synchroniser of its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the synchronisers' first stages take SI"
-
 # ----------------------------------------------------------------------------
 # Ring to core
 # ----------------------------------------------------------------------------
