@@ -15,8 +15,7 @@ uses ideal clocks and placement parasitics, and after the tree propagated clocks
 (global-route parasitics at GRT). Hold is the worse of the slow and fast
 corners. A dash means the run did not reach the stage that gives the figure.
 Overflow at placement is that of the congestion-only global route in the
-placement report. No run has reached detailed routing, so there is no DRC
-count yet. R9 was stopped in the tree stage before repair, so its figures are
+placement report. R17's figures are the sign-off command's, with extracted parasitics. R9 was stopped in the tree stage before repair, so its figures are
 those before any setup or hold repair, against -799.6 ps setup and -159.6 ps
 hold for R7 at the same point. The clock-tree scripts in the repository are
 R9's, with the fault it found fixed but not yet run through a whole stage;
@@ -43,7 +42,10 @@ R14   new RTL, placement           placement  -54.2      -657      \-     0     
 R14   split gates, port trim       CTS        +0.1       0         met    \-       \-    43,336     cts_third
 R14   global route, repair         GRT        -1.0       -1.0      met    0        \-    43,482     cts_third
 R15   mutants after the rewrite    bench      \-         \-        \-     \-       \-    \-         mutants
+R14   detailed route, GDS          final      \-         \-        \-     \-       0     43,482     full_pass
 R16   clean checkout, 3fc729a      placement  -54.2      -657      \-     0        \-    41,621     this table
+R17   full sign-off of R14         signoff    -16.3      -48.1     -7.9   \-       0     43,482     full_pass
+R18   drop, centred bumps          signoff    \-         \-        \-     \-       \-    \-         full_pass
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed

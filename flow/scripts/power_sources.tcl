@@ -13,7 +13,7 @@ set die    [$block getDieArea]
 set bump_pitch  50.0
 set pad_size    16.0
 set point_step  4.0
-set edge_margin 12.0
+set edge_margin 10.0
 
 # ----------------------------------------------------------------------------
 # M9 straps
@@ -47,24 +47,32 @@ proc nearest_strap {straps x} {
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# VDD and VSS bumps form a checkerboard, so each rail has a bump every 50 um
-# in both directions. Each bump sits on the nearest strap of its own net, and
-# every point of that strap under the 16 um pad is a source.
+# Each rail has a bump every 50 um in both directions, VSS offset from VDD by
+# half the pitch in x and y, and the pattern is centred on the die so that
+# both rails reach every edge. Each bump sits on the nearest strap of its own net,
+# and every point of that strap under the 16 um pad is a source.
 set width  [expr { [$die dx] / double($micron) }]
 set height [expr { [$die dy] / double($micron) }]
-set offsets {VDD {25.0 50.0} VSS {50.0 25.0}}
+set step   [expr { $bump_pitch / 2 }]
+set columns [expr { int(($width - 2 * $edge_margin) / $step) + 1 }]
+set rows    [expr { int(($height - 2 * $edge_margin) / $step) + 1 }]
+set x_first [expr { ($width - ($columns - 1) * $step) / 2 }]
+set y_first [expr { ($height - ($rows - 1) * $step) / 2 }]
 
 set lines {}
 set counts {}
-foreach net_name {VDD VSS} {
+foreach net_name {VDD VSS} parity {0 1} {
   set straps [strap_list $block $net_name $micron]
-  lassign [dict get $offsets $net_name] x0 y0
   set points {}
   set bumps 0
-  for {set x $x0} {$x <= $width - $edge_margin} {set x [expr { $x + $bump_pitch }]} {
-    for {set y $y0} {$y <= $height - $edge_margin} {set y [expr { $y + $bump_pitch }]} {
-      set strap [nearest_strap $straps $x]
-      lassign $strap strap_x strap_low strap_high
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if { $column % 2 != $parity || $row % 2 != $parity } {
+        continue
+      }
+      set x [expr { $x_first + $column * $step }]
+      set y [expr { $y_first + $row * $step }]
+      lassign [nearest_strap $straps $x] strap_x strap_low strap_high
       set low  [expr { max($y - $pad_size / 2, $strap_low + 0.5) }]
       set high [expr { min($y + $pad_size / 2, $strap_high - 0.5) }]
       for {set point_y $low} {$point_y <= $high + 1e-6} {set point_y [expr { $point_y + $point_step }]} {

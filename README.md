@@ -12,45 +12,53 @@ ring. The design is flat: hand-written SystemVerilog, 16 SRAM macros
 (8 x 256x256, 8 x 256x34), laid out with OpenROAD-flow-scripts and the
 project's own floorplan, pin, power-grid, scan, clock-tree and repair scripts.
 
-![Layout at global route, run R14](runs/grt_layout.png)
+![Final layout, cells and macros, run R14](runs/final_layout.png)
 
 The design is **not signed off**. The RTL is frozen (specification, section
-11). The first full pass (run R14) meets setup and hold at both corners after
-the clock tree, and at global route misses setup by 1.0 ps on one endpoint
-with hold met and no overflow. Its detailed route, GDS and the full
-`signoff run` had not finished at this commit, so no DRC, LVS, drop or
-extracted timing figure exists yet.
+11). The first full pass (run R14) reached GDS with no routing violation, and
+the whole `signoff run` on it (run R17) ended in SIGNOFF FAIL with 24 checks
+passed and 4 failed: slack (setup -16.3 ps on 9 endpoints, hold -7.9 ps on 13),
+electrical (unbuffered scan-enable pins of the split clock gates), clocks (7
+port registers beyond 5% of the period from the mean, 7 clock pins over 60 ps
+of slew at TT) and ir (3.25% VDD, 6.88% VSS; 4.26% VDD with VSS met after the
+bump pattern was centred, run R18). DRC, LVS, routing, equivalence, the RTL
+proof, gate-level simulation and power pass. Each miss stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it. Flow figures are from run R14 at commit
-`3fc729a` (current RTL; slow corner SS 0.63 V 100 C unless stated; propagated
-clocks and global-route parasitics), bench figures from the sign-off bench on
-the same RTL. [runs/](runs/runs.rst) has every run.
+figure and the run that made it. Flow and sign-off figures are from runs R14,
+R17 and R18 on commit `37e61fb` (frozen RTL; slow corner SS 0.63 V 100 C
+unless stated; sign-off figures with extracted parasitics); the bench figures
+come from the sign-off run R17. [runs/](runs/runs.rst) has every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | +0.1 ps after the tree; -1.0 ps, TNS -1.0 ps at global route | R14 | open |
-| Register ring clock | 5 ns | met at global route | R14 | open until extracted |
-| Hold, slow and fast | no violation | worst +13.9 ps slow, +9.3 ps fast at global route | R14 | open until extracted |
-| Throughput | 800 Gb/s | 832.1 Gb/s carried, no loss (4% above nominal offered) | bench `workload` | met in simulation |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 of 46,793 endpoints, TNS -48.1 ps | R17 | open |
+| Hold, every corner and mode | no violation | -1.4 ps SS, -2.6 ps TT, -7.9 ps FF (13 endpoints) | R17 | open |
+| Register ring clock, shift mode | 5 ns; 10 ns | met | R17 | met |
+| Slew and capacitance | Liberty's and the SDC's | 1,119 SE pins over at SS, up to 1.78 ns against 0.32 ns | R17 | open |
+| Clock tree | sign-off's clock check | 7 port registers up to 84.7 ps from the mean (limit 47.1 ps); 7 clock pins at 78.8 ps slew at TT (limit 60) | R17 | open |
+| Static IR drop | at most 3% per rail | VDD 3.25%, VSS 6.88% (R17); VDD 4.26%, VSS within 3% with centred bumps (R18) | R17, R18 | open |
+| Power on the workload | estimate | 198.7 mW (SRAMs at 8 and 2 mW) | R17 | estimate |
+| DRC, LVS, routing | no marker, no open or short | pass (black-box SRAMs) | R17 | met |
+| Equivalence and RTL proof | proved | pass; 127 of 68,997 compare points by 20,000 random cycles | R17 | met |
+| Throughput | 800 Gb/s | 832.1 Gb/s carried, no loss (4% above nominal offered) | R17 bench | met in simulation |
 | Read to output, uncontended | 6 cycles | 4 cycles by design; bound asserted at the pins | bench `latency` | met in simulation |
 | 500 ns skew between PHYs | absorbed | 782 blocks delivered in step | bench `skew` | met in simulation |
-| Cells | about 50,000 | 99,118 synthesized; 123,994 instances with 8,274 taps at global route | R14 | over plan; sizes corrected in the specification, nothing cut |
+| Cells | about 50,000 | 99,102 synthesized (sign-off count); 115,704 standard cells placed without fill and taps | R17, R14 | over plan; sizes corrected in the specification, nothing cut |
 | Macros | 16 | 16 | R14 | met |
-| Banned cells | 0 | 0 in the global-route database, tree and hold buffers included | `scripts/check_cells.py` on R14 | met so far |
-| SLVT | at most 28% of instances | 0% | `scripts/check_cells.py` on R14 | met so far |
-| Starting utilization | 53% | 53.01% (core 345.7 x 216.0 um); 58% placed at global route | R14 | met |
-| Outline | about 1.6:1, long side south | 1.601, long side south (die 352.2 x 222.5 um) | `scripts/check_floorplan.py` on R14 | met |
-| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `scripts/check_pin_order.py` on R14 | met |
-| Static IR drop | at most 3% per rail | not measured | none | open |
-| SRAM clock lead over its staging registers | 40 to 80 ps at every corner | 14 of 32 SRAM corners outside at global route | R14 | open |
-| Port registers near the mean clock arrival | sign-off's clock check | -20.9 to +26.1 ps after the trim (placement estimate) | R14 | open until extracted |
+| Banned cells | 0 | 0 in the final database | `make check-cells-final` | met |
+| SLVT | at most 28% of instances | 0% | `make check-cells-final` | met |
+| Starting utilization | 53% | 53.01% (core 345.7 x 216.0 um); 58% placed | R14 | met |
+| Outline | about 1.6:1, long side south | 1.601, long side south (die 352.2 x 222.5 um) | `make check-floorplan-final` | met |
+| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final` | met |
+| SRAM clock lead over its staging registers | 40 to 80 ps at every corner | outside for 11 of 16 SRAMs at slow, 1 at typical, 3 at fast | `make sram-offsets` on R14 | open |
 | Four-state reset check (Icarus) | no unknown control output | passes | `make xprop` | met |
-| Coverage | 90% lines and branches | passes | `make coverage` | met |
-| Mutants | the command's bars | 93.3% caught, 90.0% in control logic; 4 survivors that reach no output | `make mutants` (R15) | met |
-| Scan | full scan, 31 + 1 chains | 31 core chains of 691 or 692, one of 222 on ring_clk; every chain shifts in simulation | runs R7, R10 | met on the R7 tree |
+| Coverage | 90% lines and branches | passes | R17 | met |
+| Mutants | the command's bars | 93.3% caught, 90.0% in control logic; 4 survivors that reach no output | R17 | met |
+| Scan | full scan, 31 + 1 chains | 31 core chains of 691 or 692, one of 222 on ring_clk; every chain shifts on the final layout | `make scan-shift-final` | met |
 
 ## What is closed and what is open
 
@@ -58,18 +66,21 @@ Closed: the specification and interface datasheet, the review table, the
 reference model, the full RTL (frozen), the self-checking testbench (eleven
 runs), the four-state Icarus check, coverage and mutants at the sign-off
 command's bars, the yield-approved cell set and its check, constraints for
-`func` and `shift`, and the flow through global route on the designed
-floorplan, with scan stitching, the split clock gates, the SRAM clock taps,
-the core reset tree and the port register trim.
+`func` and `shift`, and the flow from synthesis to GDS with scan stitching,
+the split clock gates, the SRAM clock taps, the core reset tree and the port
+register trim; DRC, LVS, routing, equivalence and gate-level simulation pass
+on the final layout; the hand-off views are built by `make handoff`.
 
-Open: detailed route, GDS and the full `signoff run` of R14, and with them
-extracted timing in both modes, power and IR drop, DRC and LVS; the SRAM clock
-lead window at both corners, which cell delays alone cannot meet (run
-record R11 to R14, section 5); the scan-enable tree after the gate split, whose
-new SE loads were left unbuffered in R14 (up to 1.67 ns of slew, found at
-global route; the scripts now repair it, but R14 was built before); the
-hand-off views, which need the final layout. The cell count is about twice the
-planned 50,000; the specification, section 10, gives the measured sizes.
+Open, each with its figure in `signoff/pending`: setup and hold by up to 16 ps,
+the scan-enable slew of the split clock gates (the scripts now repair it; the
+ECO for R14's database, `make eco`, is written but has not run), the port
+registers' distance from the mean clock arrival with extracted parasitics,
+clock-pin slew at TT on 7 pins, the VDD drop at the north SRAM row, and the
+SRAM clock lead window at both corners, which cell delays alone cannot meet
+(run record R11 to R14). `make signoff` chains every step but was not run in
+one piece; its steps were run one by one. The cell count is about twice the
+planned 50,000; the specification, section 10, gives the measured sizes. The
+SDC sets no clock-path slew limit, so no own clock-slew measurement is made.
 
 ## Building and testing
 
