@@ -29,9 +29,11 @@ proof, gate-level simulation and power pass. Each miss stands in
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Flow and sign-off figures are from runs R14,
-R17 and R18 on commit `37e61fb` (frozen RTL; slow corner SS 0.63 V 100 C
-unless stated; sign-off figures with extracted parasitics); the bench figures
-come from the sign-off run R17. [runs/](runs/runs.rst) has every run.
+R17 and R18 (frozen RTL; slow corner SS 0.63 V 100 C unless stated; sign-off
+figures with extracted parasitics). R14 was laid out with the tree and route
+scripts of commit `91697a6`; the scan-enable repair of `ca72c0a` and the
+centred bumps of `c550d00` came after it, so a rebuild from this commit
+differs there. R17 ran on commit `37e61fb`, R18 on the bumps of `c550d00`. [runs/](runs/runs.rst) has every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
