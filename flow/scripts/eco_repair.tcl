@@ -8,7 +8,6 @@
 # makes the final report and the GDS. ASAP7 has one set of extraction rules,
 # so the one SPEF serves both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
 set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
