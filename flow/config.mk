@@ -123,6 +123,7 @@ export CTS_SNAPSHOTS          = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 20
+export TREE_HOLD_SLACK_MARGIN ?= 20
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/port_clock_trim.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_global_report.tcl

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
-set buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 
 set offset_min 40.0
 set offset_max 80.0
@@ -187,13 +187,14 @@ estimate_parasitics -placement
 # buffer size on its best tap, a few ps apart, and keeps the size that misses
 # the window least at the worse corner.
 # BUFx2 and BUFx3 left the SRAM clock pins at 102 to 103 ps of slew at the
-# slow corner (R21, against 60 ps at typical), so the smallest size is x4.
-set sizes {BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# slow corner (R21, against 60 ps at typical), and the 12 SRAMs left on BUFx4
+# in R22 read about 82 ps, so every SRAM starts on BUFx6f and sizes up only.
+set sizes {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set sizing {}
 dict for {name macro} $macros {
   if { [dict get $macro best_miss] > 0 } {
     lappend sizing $name
-    dict set macros $name best_size BUFx4_ASAP7_75t_R
+    dict set macros $name best_size BUFx6f_ASAP7_75t_R
   }
 }
 puts "SRAM clock buffers to size: [llength $sizing]"

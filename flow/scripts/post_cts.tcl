@@ -16,6 +16,11 @@ read_sdc $::env(CTS_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Output-stage clock gates
+# ----------------------------------------------------------------------------
+source [file join $scripts output_gate_clocks.tcl]
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 if { $::env(CLOCK_BALANCE) } {
@@ -49,11 +54,12 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
-# The tree stage repairs hold to 10 ps only and leaves the 20 ps margin to
-# global route, where the parasitics are closer to the extracted ones. At
-# 20 ps here, R22 took 13,237 hold buffers and ended at -27.8 ps of setup.
+# The tree stage repairs hold to TREE_HOLD_SLACK_MARGIN. At 20 ps, R22 took
+# 13,237 hold buffers here and its global route finished in 48 minutes; at
+# 10 ps (R23) the hold work moved to global route, whose repair had not
+# finished after more than an hour, so the tree stage takes the full margin.
 set route_hold_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
 
