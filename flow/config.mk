@@ -124,6 +124,12 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 20
 export TREE_HOLD_SLACK_MARGIN ?= 20
+# Largest delay (ps) in front of the output-stage clock gates, capped per
+# gate by its port registers (output_gate_clocks.tcl)
+export OUTPUT_GATE_DELAY_MAX ?= 28
+export SKID_GATE_DELAY_MAX   ?= 56
+# Enable-cell copies for every this many output-stage gates, 0 for none
+export GATE_ENABLE_GROUP     ?= 0
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/port_clock_trim.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_global_report.tcl
@@ -132,6 +138,9 @@ export ROUTE_IMAGE_DIR        = $(WORK_HOME)
 # ============================================================================
 # Detailed route and final report
 # ============================================================================
+# repair_timing -hold can leave a few endpoints far under zero (RSZ-0064);
+# they get delay buffers of their own before the router starts.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/hold_patch.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_picture.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -31,6 +31,14 @@ if { $::env(GATE_SPLIT_SIZE) > 0 } {
 }
 
 # ----------------------------------------------------------------------------
+# Output-stage enables
+# ----------------------------------------------------------------------------
+if { $::env(GATE_ENABLE_GROUP) > 0 } {
+  source [file join [file dirname [info script]] output_gate_enables.tcl]
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Core reset
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] reset_tree.tcl]

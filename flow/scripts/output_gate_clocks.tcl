@@ -7,27 +7,88 @@
 # registers: the gate itself and the two levels the tree builds below it. The
 # enables of the 32 output-stage gates come from client_ready, with about
 # 170 ps of the period left after its input delay, and in R22 and R23 they
-# were the only setup misses (-38.0 ps at global route). Here each of those
-# gates loses the root buffer of its gated branch, so that it drives the leaf
-# buffers itself (as an x2 gate), and gets delay buffers on its clock pin in
-# its place. The output registers, which are port registers and must stay
-# near the mean arrival, keep about the same arrival with one buffer; the
-# skid registers, which are not port registers and feed only the output
-# registers, get two, which moves them and their gate later.
+# were the only setup misses (-38.0 ps at global route).
+#
+# Each of those gates therefore gets delay buffers on its clock pin, which
+# move the gate and its registers later: two for the skid gates, whose
+# registers feed only the output registers (622 ps of setup slack there in
+# R22), one for the output gates. Port registers (the output registers, and
+# a scan chain's first register) must stay near the mean arrival, so a gate
+# with port registers below it takes only as many buffers as keep its latest
+# port register within port_limit of the mean at the placement estimate.
+#
+# R26 removed each branch's root buffer, so that the gate drove the leaves
+# itself: on global-route parasitics the output registers of two positions
+# then read 51 ps late, and the port trim, moving registers onto the gates'
+# own outputs, left them 119 ps late. A gate put in the root's place as an
+# x4 gate (a probe on R22's tree) moved its registers only 4 ps, so the roots
+# stay, and the trim keeps a buffer to move a late register up to.
 
-source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] port_arrivals.tcl]
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set db     [ord::get_db]
 
-set gate_master  [$db findMaster ICGx2_ASAP7_75t_R]
-set delay_cell   BUFx4_ASAP7_75t_R
-set output_delay_buffers 1
-set skid_delay_buffers   2
+# Delay steps, largest first, with their delay at the slow corner as
+# placed next to the gate; a gate takes the largest step that its kind
+# allows and its port registers leave room for.
+set delay_steps {
+  {56.0 {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}}
+  {28.0 {BUFx4_ASAP7_75t_R}}
+  {18.0 {BUFx2_ASAP7_75t_R}}
+  {0.0  {}}
+}
+set port_limit 27.0
+set output_delay_max $::env(OUTPUT_GATE_DELAY_MAX)
+set skid_delay_max   $::env(SKID_GATE_DELAY_MAX)
 
 proc gate_slow_arrival {pin} {
   return [dict get [pin_clock_arrival $pin core_clk] slow]
+}
+
+# Clock pins below a net, through clock buffers
+proc gate_sinks {net} {
+  set sinks {}
+  if { $net == "NULL" } {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend sinks {*}[gate_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# Latest offset from the mean, at the worse corner, of the port registers
+# among the given clock pins; "" if there are none
+proc gate_latest_port {pins ports means} {
+  set latest ""
+  foreach name $pins {
+    if { ![dict exists $ports $name] } {
+      continue
+    }
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if { $edge == "" } {
+      continue
+    }
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    dict for {corner seconds} [dict get $times core_clk] {
+      set offset [expr { ($seconds - [dict get $means $corner]) * 1e12 }]
+      if { $latest == "" || $offset > $latest } {
+        set latest $offset
+      }
+    }
+  }
+  return $latest
 }
 
 set gates {}
@@ -41,43 +102,42 @@ if { [llength $gates] != 32 } {
 }
 
 estimate_parasitics -placement
+set ports [dict create]
+foreach name [port_register_pins] {
+  dict set ports $name 1
+}
 set before [dict create]
 foreach gate $gates {
   dict set before [$gate getName] [gate_slow_arrival "[$gate getName]/CLK"]
 }
 
-set roots 0
+# ----------------------------------------------------------------------------
+# Delay buffers on the gates' clock pins
+# ----------------------------------------------------------------------------
+set means [lindex [::clock_arrival::measure core_clk] 2]
 set buffers 0
+set plan [dict create]
 foreach gate $gates {
   set name [$gate getName]
-  set gated [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$gated getITerms] {
-    if { [$iterm getIoType] eq "INPUT" } {
-      lappend loads $iterm
+  set most [expr { [string match *u_skid_gate* $name] ? $skid_delay_max : $output_delay_max }]
+  set latest [gate_latest_port [gate_sinks [[$gate findITerm GCLK] getNet]] $ports $means]
+  foreach step $delay_steps {
+    lassign $step delay cells
+    if { $delay > $most } {
+      continue
+    }
+    if { $latest == "" || $latest + $delay <= $port_limit } {
+      break
     }
   }
-
-  # Root buffer of the gated branch: the resizer removes it, so that its
-  # loads move up to the gate and the parasitics stay consistent (edits of
-  # the database itself leave EST-0104 at the next estimate). remove_buffers
-  # with no matching name would strip every buffer, so the name is checked.
-  if { [llength $loads] == 1 } {
-    set root [[lindex $loads 0] getInst]
-    set root_name [$root getName]
-    if { [string match BUF* [[$root getMaster] getName]] && [llength [get_cells -quiet $root_name]] == 1 } {
-      remove_buffers [get_cells $root_name]
-      incr roots
-    }
-  }
-  replace_cell [get_cells $name] [$gate_master getName]
-
-  # Delay buffers on the gate's clock pin, next to the gate
-  set count [expr { [string match *u_skid_gate* $name] ? $skid_delay_buffers : $output_delay_buffers }]
+  dict set plan $name [list $delay $latest $cells]
+}
+dict for {name entry} $plan {
+  set gate [$block findInst $name]
   set box [$gate getBBox]
   set location [list [expr { [$box xMin] / double($micron) }] [expr { [$box yMin] / double($micron) }]]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin "$name/CLK"]] \
+  foreach cell [lindex $entry 2] {
+    insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin "$name/CLK"]] \
       -location $location -buffer_name output_gate_clock
     [[$gate findITerm CLK] getNet] setSigType CLOCK
     incr buffers
@@ -85,10 +145,14 @@ foreach gate $gates {
 }
 estimate_parasitics -placement
 
-puts "Output-stage gates: $roots branch roots removed, $buffers delay buffers"
-puts [format "  %-48s %8s %8s" gate before after]
+set means [lindex [::clock_arrival::measure core_clk] 2]
+puts "Output-stage gates: $buffers delay buffers"
+puts [format "  %-48s %8s %8s %7s %14s %14s" gate before after step "port reg before" "port reg after"]
 foreach gate $gates {
   set name [$gate getName]
-  puts [format "  %-48s %8.1f %8.1f" [string map {\\ {}} $name] [dict get $before $name] \
-    [gate_slow_arrival "$name/CLK"]]
+  lassign [dict get $plan $name] delay latest
+  set after [gate_latest_port [gate_sinks [[$gate findITerm GCLK] getNet]] $ports $means]
+  puts [format "  %-48s %8.1f %8.1f %7.0f %14s %14s" [string map {\\ {}} $name] [dict get $before $name] \
+    [gate_slow_arrival "$name/CLK"] $delay \
+    [expr { $latest == "" ? "-" : [format %.1f $latest] }] [expr { $after == "" ? "-" : [format %.1f $after] }]]
 }

@@ -130,6 +130,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if { $upper == "NULL" } {
       continue
     }
+    # Never onto a clock gate's own output: in R26 the output-stage gates
+    # drove their leaf buffers directly, and 294 registers moved onto them
+    # made those gates slow and their registers up to 119 ps late.
+    set upper_driver [$upper getFirstOutput]
+    if { $upper_driver == "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]] } {
+      continue
+    }
     $iterm disconnect
     $iterm connect $upper
     incr moved
