@@ -186,3 +186,99 @@ Its hold repair found 7,586 endpoints under the 20 ps margin and had inserted
 no final global-route figures. Moving the hold work from the tree stage to
 global route made that stage far slower; the next run should weigh this
 against R22's 13,237 buffers after the tree.
+
+5. R26 to R29: the output-stage gates' clock
+============================================
+
+All four runs start from R22's placement (same RTL, same frozen outline) and
+differ from R22 from the tree stage on. They ran two at a time, on 8 and 7
+threads, as flow variants ``r24`` (R26), ``r25`` (R27), ``r28`` (R28) and
+``r29`` (R29).
+
+Before the runs, R22's global-route database was read again
+(``estimate_parasitics -global_routing``, slow corner) for each of the 32
+output-stage gates: the gate's clock arrival, the mean arrival of the
+registers below it, and where the enable comes from.
+
+- ``client_ready`` enters at x = 83.8 um on the south edge. The two enable
+  cells (a NAND2 for the output gates, an AO21 for the skid gates) sit at
+  x = 133 um, and four buffers there drive the 32 gates along the south edge
+  from x = 97 to 256 um. Slack ranged from +28.3 ps (output gate, position 1)
+  to -38.0 ps (skid gate, position 15); output gates side by side differed
+  by up to 46 ps, as repair had put one more buffer in front of some.
+- The gates' clock leads their registers by 110 to 153 ps (mean of early
+  and late): the gate and the two levels the tree builds below every gated
+  net. The split gates elsewhere, with 18 registers each on average, lead by
+  100 ps, so splitting the output gates would gain little and put three to
+  four times as many loads on the enables.
+- The output ports have at least 211.5 ps of setup slack and 44.5 ps of hold
+  slack at FF; the skid registers' paths to the output registers have 622 ps
+  of setup slack, and their inputs 56 ps of hold slack at FF.
+
+5.1 R26 and R27: gates in place of their branch roots
+-----------------------------------------------------
+
+Each output-stage gate lost the root buffer of its gated branch, drove the
+leaf buffers itself as an ICGx2, and got BUFx4 delay buffers on its clock
+pin: two for the skid gates in both runs, one (R26) or two (R27) for the
+output gates. Both also started every SRAM clock tap on BUFx6f and repaired
+hold to 20 ps in the tree stage again. On R22's tree the gates' clock moved
++32 ps with one buffer and +63 ps with two.
+
+After the tree, setup read +12.5 ps (R26) and +20.1 ps (R27), against
+R22's -27.8 ps. Hold repair stopped on one endpoint in both (RSZ-0064):
+the scan hop from ``u_output.advance`` into a skid register of position 4,
+-44.3 ps at FF in R26 and -58.9 ps in R27, every other endpoint met.
+
+In global route the port trim then read the output registers of positions 8
+and 10 at up to +51 ps from the mean (R26): without the root buffer each
+gate drove its leaves over longer wires, which the global-route parasitics
+showed and the placement estimate had not. The trim moved 294 registers
+(R26) and 1,147 (R27) "one level up", which was onto the gates' own outputs,
+and left them up to 119 and 147 ps late. Both runs were stopped in the
+global-route stage.
+
+A probe on R22's tree then put each gate in its root's place, as an ICGx4:
+the registers moved only 4 ps, so the root buffer costs about what the
+gate's larger load would. The roots stay from R28 on.
+
+5.2 R28 and R29: delay capped by the port registers
+---------------------------------------------------
+
+Changes, both runs:
+
+- Each output-stage gate keeps its root and takes the largest delay step in
+  front of its clock pin (two BUFx4, one BUFx4 or one BUFx2) that its kind
+  allows (56 ps for skid gates, 28 ps for output gates) and that keeps the
+  latest port register below it within 27 ps of the mean at the placement
+  estimate. Port registers are the output registers and the first register
+  of a scan chain (one skid gate of position 11 has one).
+- The port trim never moves a register onto a net that a clock gate drives.
+- A hold patch before detailed route gives every endpoint still under 5 ps
+  at either corner, on global-route parasitics, a BUFx2 on its own pin per
+  pass, and stops the flow if there are more than 50 (a sign that repair
+  itself failed). Tried on R22's global route with a 19.5 ps target: four
+  endpoints at 18.7 to 19.4 ps rose to 30.2 to 31.9 ps with one buffer each.
+
+R29 also copies each enable cell once for every four gates along the edge,
+placed at their centre (``GATE_ENABLE_GROUP = 4``), so that each enable pin
+is driven from a few um away. On R22's placement with ideal clocks, a probe
+of this read +24.7 ps after ``repair_design`` (a chain of four BUFx3 on the
+copies' input) against +149.7 ps for R22's own structure; R29 is there to
+see whether the tree stage's timing repair rebuilds that input.
+
+In R28's tree stage (placement estimate) the gates' clock moved +24 to
++35 ps at 14 output gates and +61 to +77 ps at 13 skid gates. Three skid
+gates with a scan chain's first register below them (positions 2, 6 and 11)
+took 18 or 28 ps, and the output gates of positions 8 and 10, whose
+registers were already 15 and 9 ps late, none. The latest output register
+then read +23.2 ps from the mean.
+
+After the tree (placement estimate), R28 read setup +0.3 ps, the worst at
+the output gates of positions 15, 13 and 14 (+0.3, +1.6 and +5.2 ps) and
+every other endpoint above +20 ps, against -27.8 ps in R22. Hold ended at
+-47.3 ps at FF on the same scan hop into a skid register of position 4
+(9,703 hold buffers, RSZ-0064), which the hold patch is for. R29 read setup
+-22.0 ps (TNS -117 ps) with its enable copies, so the tree stage's repair
+did not rebuild the copies' input, and R29 was stopped before its global
+route.

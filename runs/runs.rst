@@ -55,6 +55,12 @@ R22   global route, repair         GRT        -38.0      -356      +18.7  0     
 R23   tree hold margin 10 ps       CTS        -27.8      \-        +9.1   \-       \-    43,160     closure
 R24   mutants, post-freeze RTL     bench      \-         \-        \-     \-       \-    \-         mutants
 R25   clean checkout, b2e06b8      placement  \-         \-        \-     0        \-    \-         this table
+R26   gates in branch roots        CTS        +12.5      \-        -44.3  \-       \-    43,728     closure
+R26   global route                 GRT, stop  \-         \-        \-     \-       \-    \-         closure
+R27   R26, two output-gate buffers CTS        +20.1      \-        -65.2  \-       \-    43,728     closure
+R27   global route                 GRT, stop  \-         \-        \-     \-       \-    \-         closure
+R28   gate delay capped by ports   CTS        +0.3       \-        -47.3  \-       \-    43,724     closure
+R29   R28 and enable-cell copies   CTS        -22.0      -117      -34.5  \-       \-    43,723     closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
