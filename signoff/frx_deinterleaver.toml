@@ -15,10 +15,15 @@ patience = 3
 # ----------------------------------------------------------------------------
 # The layout is the ECO's (make eco), which equals the routed base database
 # when there is nothing left to repair.
+# A run on another variant's final database, before or without the ECO,
+# sets it with -D final=VARIANT; make signoff reads the ECO's.
+[vars]
+final = "eco"
+
 [files]
 synth = "build/flow/results/asap7/frx_deinterleaver/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/frx_deinterleaver/eco/6_final.odb"
-gds   = "build/flow/results/asap7/frx_deinterleaver/eco/6_final.gds"
+odb   = "build/flow/results/asap7/frx_deinterleaver/$final/6_final.odb"
+gds   = "build/flow/results/asap7/frx_deinterleaver/$final/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
