@@ -140,7 +140,7 @@ export ROUTE_IMAGE_DIR        = $(WORK_HOME)
 # ============================================================================
 # repair_timing -hold can leave a few endpoints far under zero (RSZ-0064);
 # they get delay buffers of their own before the router starts.
-export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/hold_patch.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_patch.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_picture.tcl
 export SKIP_REPORT_METRICS    = 1

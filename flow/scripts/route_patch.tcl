@@ -1,6 +1,16 @@
 # ============================================================================
-# hold_patch.tcl   hold misses that repair_timing leaves, before detailed route
+# route_patch.tcl   clock-pin slew and hold misses left before detailed route
 # ============================================================================
+
+# Clock pins: the port trim moves a late register one level up its branch,
+# and in R28 it moved all 76 output registers of one position onto their
+# branch's root, a BUFx8 that then drove 85 loads at 120 ps of slew at the
+# slow corner (sign-off's limit is 60 ps at the typical corner). Every clock
+# buffer whose loads read over slew_limit at the slow corner on global-route
+# parasitics is sized up: BUFx24 over 40 loads, else the next of BUFx12f and
+# BUFx16f.
+#
+# Hold:
 
 # repair_timing -hold can stop on a few endpoints (RSZ-0064) and leave them
 # far under zero: in R26 and R27 one scan hop into a skid register stayed at
@@ -43,6 +53,35 @@ proc patch_setup_slack {name} {
 }
 
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew: drivers to size up, measured before any edit
+# ----------------------------------------------------------------------------
+set slew_limit 65.0
+sta::worst_slack_cmd max
+set slow_drivers [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr { max($slew, [sta::time_sta_ui [$vertex slew $edge max]]) }]
+  }
+  if { $slew <= $slew_limit } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if { ![string match BUF* [[$driver getMaster] getName]] } {
+    puts "Clock patch: [sta::get_full_name $pin] at $slew ps, driven by [[$driver getMaster] getName], left"
+    continue
+  }
+  set name [$driver getName]
+  if { ![dict exists $slow_drivers $name] || $slew > [dict get $slow_drivers $name] } {
+    dict set slow_drivers $name $slew
+  }
+}
+puts "Clock patch: [dict size $slow_drivers] clock buffers with loads over $slew_limit ps"
+
 set misses [patch_misses $patch_target]
 puts "Hold patch: [dict size $misses] endpoints under $patch_target ps before"
 dict for {name slack} $misses {
@@ -68,13 +107,46 @@ proc patch_hold_slack {name} {
 # edited, so the passes measure only the listed endpoints, on placement
 # parasitics plus each endpoint's difference between the two estimates, as
 # the port trim does.
-if { [dict size $misses] } {
+set sizes {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+if { [dict size $misses] || [dict size $slow_drivers] } {
   global_route -start_incremental
   estimate_parasitics -placement
   set bias [dict create]
   dict for {name slack} $misses {
     dict set bias $name [expr { $slack - [patch_hold_slack $name] }]
   }
+  dict for {name slew} $slow_drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+    set index [lsearch $sizes $master]
+    set next [expr { $loads > 40 || $index < 0 ? "BUFx24_ASAP7_75t_R" : [lindex $sizes [expr { min($index + 1, 3) }]] }]
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    puts [format "Clock patch: %-50s %-20s to %-20s %3d loads, %6.1f ps" $name $master $next $loads $slew]
+  }
+}
+
+if { [dict size $slow_drivers] } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name slew} $slow_drivers {
+    set net [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+      foreach edge {rise fall} {
+        set worst [expr { max($worst, [sta::time_sta_ui [$vertex slew $edge max]]) }]
+      }
+    }
+    puts [format "Clock patch: %-50s worst load slew %6.1f ps after, placement estimate" $name $worst]
+  }
+}
+
+if { [dict size $misses] } {
+  estimate_parasitics -placement
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   set pending $misses
@@ -107,11 +179,14 @@ if { [dict size $misses] } {
     set pending $next
     puts "Hold patch pass $pass: $inserted buffers so far, [dict size $pending] endpoints under $patch_target ps"
   }
+  puts "Hold patch: $inserted buffers, [dict size $pending] listed endpoints under $patch_target ps after"
+}
+
+if { [dict size $misses] || [dict size $slow_drivers] } {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   check_placement
   global_route -end_incremental
-  puts "Hold patch: $inserted buffers, [dict size $pending] listed endpoints under $patch_target ps after"
 }
