@@ -282,3 +282,42 @@ every other endpoint above +20 ps, against -27.8 ps in R22. Hold ended at
 -22.0 ps (TNS -117 ps) with its enable copies, so the tree stage's repair
 did not rebuild the copies' input, and R29 was stopped before its global
 route.
+
+R28's first global route was stopped together with R29, since both runs
+had been started in one process group; it was started again from R28's
+tree database (``4_cts.odb``) unchanged. Its port trim then read the port
+registers at -62.4 to +30.2 ps from the mean on global-route parasitics,
+and -14.9 to +24.0 ps after two passes (76 registers moved up, 102 delay
+buffers), none beyond 30 ps.
+
+R28's global route ended as below (slow corner, global-route parasitics;
+hold the worse of SS and FF), in 47.5 minutes on 8 threads at 4.8 GB:
+
+::
+
+    ============================ ============ ============
+    After global route           R22          R28
+    ============================ ============ ============
+    setup, SS                    -38.0 ps     +11.8 ps
+    hold, SS and FF              +20.0, +18.7 +20.2, +18.3
+    port registers from the mean -17 to +36   -15 to +24
+    clock pins over 65 ps at SS  27           80
+    overflow                     0            0
+    slew, cap, fanout violations 0            0
+    design area                  43,915 um2   43,953 um2
+    ============================ ============ ============
+
+The worst setup paths are still the output gates' enables from
+``client_ready`` (positions 14, 13, 15, 12 and 11: +11.8 to +18.4 ps),
+then aligner paths at +19.6 ps; the repair did not reach its 20 ps margin
+there. No SRAM clock pin is over 65 ps any more (BUFx6f taps). 76 of the 80
+clock pins are the output registers of position 9, which the trim had moved
+up onto their branch root (a BUFx8 with 85 loads, 120 ps); the other 4 are
+one leaf of 11 registers at 69.7 ps. ``route_patch.tcl`` was added for
+these before detailed route (commit ``3e11838``): tried on R28's database,
+it sized the root to BUFx24 (51.8 ps on the placement estimate) and the
+leaf to BUFx12f (47.6 ps), and found no hold endpoint under 5 ps. The
+trim's move up onto a 76-register group is a weakness left in the flow: it
+should stop before it loads one buffer with a whole branch.
+
+Detailed route of R28 started with that patch in its first step.

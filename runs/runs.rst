@@ -60,7 +60,9 @@ R26   global route                 GRT, stop  \-         \-        \-     \-    
 R27   R26, two output-gate buffers CTS        +20.1      \-        -65.2  \-       \-    43,728     closure
 R27   global route                 GRT, stop  \-         \-        \-     \-       \-    \-         closure
 R28   gate delay capped by ports   CTS        +0.3       \-        -47.3  \-       \-    43,724     closure
+R28   global route, trim, repair   GRT        +11.8      0         +18.3  0        \-    43,953     closure
 R29   R28 and enable-cell copies   CTS        -22.0      -117      -34.5  \-       \-    43,723     closure
+R30   clean checkout, 6fe26ec      placement  \-         \-        \-     0        \-    \-         this table
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -77,3 +79,6 @@ bounds with ideal clocks and is repaired after the tree.
 R25 runs the CI script on a clean clone of b2e06b8, the post-freeze RTL with
 the frozen outline: all eleven steps passed in 23 minutes, with the RTL
 checks and the flow to placement side by side, beside R23's global route.
+R30 repeats it on a clean clone of 6fe26ec, with the tree-stage changes of
+R28 (which the CI steps do not reach): all eleven steps passed in 27
+minutes, beside R28's global route on 8 threads.
