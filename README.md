@@ -19,13 +19,13 @@ first full pass R14) ended in SIGNOFF FAIL with 24 checks passed and 4 failed:
 slack, electrical, clocks and ir. Since then the RTL took five post-freeze
 fixes found by review and new tests (specification, section 11), the power
 grid was rebuilt (R19), and the flow gained repair margins, a port-register
-trim on global-route parasitics and the scan-enable repair. The new RTL has
-been laid out to global route (R21, and R22 with the frozen outline), not yet
-to GDS, so no sign-off figure of it exists. R22 meets hold, the port-register
-spread and the scan-enable repair at global route but misses setup by 38 ps
-on the output-stage clock-gate enables from `client_ready`; its cause and the
-next change are in the run record. Each open item stands in
-`signoff/pending` with its latest figure.
+trim on global-route parasitics, the scan-enable repair, a later clock for
+the output stage's clock gates and a patch stage before detailed route. The
+new RTL has been laid out to global route with every timing check met there
+(R28: setup +11.8 ps, hold +18.3 ps, no overflow, port registers -15 to
++24 ps from the mean); its detailed route is the next step, and no sign-off
+figure of the new RTL exists yet. Each open item stands in `signoff/pending`
+with its latest figure.
 
 ## Targets and measured results
 
@@ -33,16 +33,17 @@ The table gives each target of the specification against the latest measured
 figure and the run that made it (slow corner SS 0.63 V 100 C unless stated;
 sign-off figures with extracted parasitics). R14 was laid out from commit
 `91697a6`, R17 ran on `37e61fb` and R18 on `c550d00`; R19 to R21 ran on
-commits `d40ce12` to `98b7817` of this series, and the bench, coverage and
+commits `d40ce12` to `98b7817` of this series, R28 on `6fe26ec` (its detailed
+route on `3e11838`), and the bench, coverage and
 mutant figures are from commit `ec0be70`. [runs/](runs/runs.rst) has every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 endpoints after extraction (R17); -38.0 ps on 31 output-stage gate enables at global route (R22) | R17, R22 | open |
-| Hold, every corner and mode | no violation | -7.9 ps FF after extraction (R17); +20.0 ps SS, +18.7 ps FF at global route (R22) | R17, R22 | open |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 endpoints after extraction (R17); +11.8 ps at global route (R28) | R17, R28 | open |
+| Hold, every corner and mode | no violation | -7.9 ps FF after extraction (R17); +20.2 ps SS, +18.3 ps FF at global route (R28) | R17, R28 | open |
 | Register ring clock, shift mode | 5 ns; 10 ns | met | R17 | met |
-| Slew and capacitance | Liberty's and the SDC's | 1,119 SE pins over (R17); scan-enable nets now repaired, no violation left at global route (R21) | R17, R21 | open |
-| Clock tree | sign-off's clock check | 7 port registers to 84.7 ps from the mean, limit 47.1 ps (R17); -17 to +36 ps at global route (R22); clock-pin slew 78.8 ps at TT, limit 60 (R17); 27 clock pins over 65 ps at SS at global route (R22) | R17, R22 | open |
+| Slew and capacitance | Liberty's and the SDC's | 1,119 SE pins over (R17); no violation at global route (R28) | R17, R28 | open |
+| Clock tree | sign-off's clock check | 7 port registers to 84.7 ps from the mean, limit 47.1 ps (R17); -15 to +24 ps at global route (R28); clock-pin slew 78.8 ps at TT, limit 60 (R17); 80 clock pins over 65 ps at SS at global route (R28), their two drivers sized before detailed route | R17, R28 | open |
 | Static IR drop | at most 3% per rail | VDD 4.26%, VSS within 3% (R18); 1.46% and 1.36% with the new grid on R14's layout (R19) | R18, R19 | open |
 | Power on the workload | estimate | 198.7 mW (SRAMs at 8 and 2 mW) | R17 | estimate |
 | DRC, LVS, routing | no marker, no open or short | pass (black-box SRAMs) | R17 | met on R14 |
@@ -74,10 +75,11 @@ check, constraints for `func` and `shift`, the power grid, the flow to global
 route with the closure settings, the hand-off views and their check
 (`make check-views`), and the integration notes.
 
-Open: setup on the output-stage clock-gate enables at global route (R22,
--38 ps), then detailed route, ECO and the whole sign-off run of the new RTL
-(`make signoff`, which now runs the ECO stage and signs off its database), and
-with them every row of `signoff/pending`. The ECO's detailed route works over the
+Open: detailed route, ECO and the whole sign-off run of the new RTL
+(`make signoff`, which runs the ECO stage and signs off its database), and
+with them every row of `signoff/pending`. At global route (R28) the output
+stage's gate enables from `client_ready` are the worst paths, at +11.8 ps
+against the flow's 20 ps margin. The ECO's detailed route works over the
 whole block even for a few nets, about as long as the first detailed route.
 Detailed route took 2 h 35 min and 44.6 GB on 10 threads in R14; the flow now
 holds it at 8 threads. The cell count is about twice the planned 50,000; the
