@@ -107,8 +107,33 @@ proc patch_hold_slack {name} {
 # edited, so the passes measure only the listed endpoints, on placement
 # parasitics plus each endpoint's difference between the two estimates, as
 # the port trim does.
+# Buffers left without loads: when the trim moves every register of a leaf
+# up, the leaf buffer stays and drives a net of one pin, which has no route
+# guide, and the router stops on it (DRT-0222 in R28's first detailed route).
+set dangling {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  # The tree's dummy loads (clkload*) have no output net and stay.
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      incr loads
+    }
+  }
+  if { !$loads } {
+    lappend dangling [$inst getName]
+  }
+}
+puts "Buffer patch: [llength $dangling] buffers without loads"
+
 set sizes {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-if { [dict size $misses] || [dict size $slow_drivers] } {
+if { [dict size $misses] || [dict size $slow_drivers] || [llength $dangling] } {
   global_route -start_incremental
   estimate_parasitics -placement
   set bias [dict create]
@@ -182,7 +207,15 @@ if { [dict size $misses] } {
   puts "Hold patch: $inserted buffers, [dict size $pending] listed endpoints under $patch_target ps after"
 }
 
-if { [dict size $misses] || [dict size $slow_drivers] } {
+if { [dict size $misses] || [dict size $slow_drivers] || [llength $dangling] } {
+  # Removed last, after every estimate of this stage
+  foreach name $dangling {
+    set inst [[ord::get_db_block] findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    puts "Buffer patch: $name removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
