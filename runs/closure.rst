@@ -320,4 +320,12 @@ leaf to BUFx12f (47.6 ps), and found no hold endpoint under 5 ps. The
 trim's move up onto a 76-register group is a weakness left in the flow: it
 should stop before it loads one buffer with a whole branch.
 
-Detailed route of R28 started with that patch in its first step.
+Detailed route of R28 started with that patch in its first step and stopped
+after 8 minutes with DRT-0222: the trim had moved every register of two
+leaves of position 9 up, and the two leaf buffers drove nets of one pin,
+which have no route guide. The patch now also removes buffers whose output
+net has no load (commit ``aa89697``); a first version of that also took out
+751 of the tree's dummy loads (``clkload*``, which have no output net and
+balance the tree) and was stopped at the router's first iteration. The third
+start removed exactly the two leaves and sized the two clock buffers, found
+no hold endpoint under 5 ps, and went on to route.
