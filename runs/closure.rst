@@ -332,7 +332,8 @@ no hold endpoint under 5 ps, and went on to route.
 
 R28's detailed route on 8 threads: the first iteration took about 50
 minutes and ended with 45,972 violations; the second took about 75 minutes
-and ended with 8,937. The router held 43.6 GB at that point
+and ended with 8,937, the third (about 50 minutes) with 7,170, and the
+fourth read 2,024 at 90% of its work after 25 minutes. The router held 43.6 GB at that point
 (R14: 44.6 GB peak on 10 threads), with the machine's 48 GB and no swap in
 use. This record was written while the router was still working; R28 has
 no routed figures here.
