@@ -330,10 +330,11 @@ balance the tree) and was stopped at the router's first iteration. The third
 start removed exactly the two leaves and sized the two clock buffers, found
 no hold endpoint under 5 ps, and went on to route.
 
-R28's detailed route on 8 threads: the first iteration took about 50
-minutes and ended with 45,972 violations; the second took about 75 minutes
-and ended with 8,937, the third (about 50 minutes) with 7,170, and the
-fourth read 2,024 at 90% of its work after 25 minutes. The router held 43.6 GB at that point
-(R14: 44.6 GB peak on 10 threads), with the machine's 48 GB and no swap in
-use. This record was written while the router was still working; R28 has
-no routed figures here.
+R28's detailed route on 8 threads took 3 h 45 min in eight iterations
+(45,972, 8,937, 7,170, 351, 16, 7, 7 and 0 violations) and ended with no
+violation. Its peak memory was 46.2 GB of the machine's 48 GB (R14: 44.6 GB
+on 10 threads), so 8 threads do not leave the room to spare that a machine
+without swap needs; the next run should hold detailed route at fewer
+threads and record that peak. Fill, the final report with extraction and
+the GDS took 7 minutes more (``runs/final_layout_r28.png``). No sign-off
+run, ECO or hand-off of R28 was made in this session.

@@ -23,9 +23,9 @@ trim on global-route parasitics, the scan-enable repair, a later clock for
 the output stage's clock gates and a patch stage before detailed route. The
 new RTL has been laid out to global route with every timing check met there
 (R28: setup +11.8 ps, hold +18.3 ps, no overflow, port registers -15 to
-+24 ps from the mean). R28's detailed route was still running when this was
-written (43.6 GB on 8 threads), and no sign-off figure of the new RTL exists
-yet. Each open item stands in `signoff/pending`
++24 ps from the mean). R28 was then routed with no violation left (3 h 45 min,
+46.2 GB on 8 threads) and written to GDS, but not yet signed off, so no
+sign-off figure of the new RTL exists yet. Each open item stands in `signoff/pending`
 with its latest figure.
 
 ## Targets and measured results
