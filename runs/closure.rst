@@ -336,5 +336,11 @@ violation. Its peak memory was 46.2 GB of the machine's 48 GB (R14: 44.6 GB
 on 10 threads), so 8 threads do not leave the room to spare that a machine
 without swap needs; the next run should hold detailed route at fewer
 threads and record that peak. Fill, the final report with extraction and
-the GDS took 7 minutes more (``runs/final_layout_r28.png``). No sign-off
-run, ECO or hand-off of R28 was made in this session.
+the GDS took 7 minutes more (``runs/final_layout_r28.png``). A timing read of the final database with its extracted SPEF at
+both corners (the flow's OpenROAD session, one SPEF for both corners; not
+sign-off's extraction) gave setup +6.5 ps at SS
+(``u_aligner.available[15]``), hold +5.5 ps at SS and +1.8 ps at FF (an
+SRAM write-data pin of lane 1). So the output-gate enables, at +11.8 ps on
+global-route parasitics, are no longer the worst once extracted, and the
+routed block meets timing in the flow's reading with less than the 20 ps
+margins. No sign-off run, ECO or hand-off of R28 was made in this session.

@@ -61,7 +61,7 @@ R27   R26, two output-gate buffers CTS        +20.1      \-        -65.2  \-    
 R27   global route                 GRT, stop  \-         \-        \-     \-       \-    \-         closure
 R28   gate delay capped by ports   CTS        +0.3       \-        -47.3  \-       \-    43,724     closure
 R28   global route, trim, repair   GRT        +11.8      0         +18.3  0        \-    43,953     closure
-R28   detailed route, fill, GDS    route      \-         \-        \-     \-       0     \-         closure
+R28   detailed route, fill, GDS    route      +6.5       0         +1.8   \-       0     \-         closure
 R29   R28 and enable-cell copies   CTS        -22.0      -117      -34.5  \-       \-    43,723     closure
 R30   clean checkout, 6fe26ec      placement  \-         \-        \-     0        \-    \-         this table
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========

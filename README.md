@@ -40,8 +40,8 @@ mutant figures are from commit `ec0be70`. [runs/](runs/runs.rst) has every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 endpoints after extraction (R17); +11.8 ps at global route (R28) | R17, R28 | open |
-| Hold, every corner and mode | no violation | -7.9 ps FF after extraction (R17); +20.2 ps SS, +18.3 ps FF at global route (R28) | R17, R28 | open |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 endpoints after extraction (R17); +11.8 ps at global route and +6.5 ps on the flow's own extraction of the routed layout (R28, not sign-off) | R17, R28 | open |
+| Hold, every corner and mode | no violation | -7.9 ps FF after extraction (R17); +20.2 ps SS, +18.3 ps FF at global route, +5.5 ps SS and +1.8 ps FF on the flow's own extraction (R28, not sign-off) | R17, R28 | open |
 | Register ring clock, shift mode | 5 ns; 10 ns | met | R17 | met |
 | Slew and capacitance | Liberty's and the SDC's | 1,119 SE pins over (R17); no violation at global route (R28) | R17, R28 | open |
 | Clock tree | sign-off's clock check | 7 port registers to 84.7 ps from the mean, limit 47.1 ps (R17); -15 to +24 ps at global route (R28); clock-pin slew 78.8 ps at TT, limit 60 (R17); 80 clock pins over 65 ps at SS at global route (R28), their two drivers sized before detailed route | R17, R28 | open |
