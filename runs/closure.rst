@@ -336,7 +336,7 @@ violation. Its peak memory was 46.2 GB of the machine's 48 GB (R14: 44.6 GB
 on 10 threads), so 8 threads do not leave the room to spare that a machine
 without swap needs; the next run should hold detailed route at fewer
 threads and record that peak. Fill, the final report with extraction and
-the GDS took 7 minutes more (``runs/final_layout_r28.png``). A timing read of the final database with its extracted SPEF at
+the GDS took 7 minutes more (``runs/final_layout_r28.png``). A timing read of the final database (``flow/scripts/final_timing.tcl``) with its extracted SPEF at
 both corners (the flow's OpenROAD session, one SPEF for both corners; not
 sign-off's extraction) gave setup +6.5 ps at SS
 (``u_aligner.available[15]``), hold +5.5 ps at SS and +1.8 ps at FF (an
