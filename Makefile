@@ -65,17 +65,24 @@ checks:
 # ----------------------------------------------------------------------------
 # The whole run from the RTL to GDS, the ECO on the routed database, the
 # hand-off views, the project's own checks of the final layout and the
-# sign-off command, which reads the ECO's database. Every check runs even
-# when an earlier one fails.
-.PHONY: signoff signoff-run final-checks
+# sign-off command, which reads the ECO's database and records its figures
+# in runs/signoff.csv. Every check runs even when an earlier one fails. The
+# views, the own checks and the sign-off command only read the ECO's
+# database, so they run side by side (three jobs, the sign-off command with
+# SIGNOFF_JOBS of its own).
+.PHONY: signoff signoff-run final-checks views
 
 signoff: layout
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -k FINAL_VARIANT=$(ECO_VARIANT) \
-	  handoff check-views final-checks signoff-run
+	$(MAKE) --no-print-directory -k -j 3 FINAL_VARIANT=$(ECO_VARIANT) \
+	  views final-checks signoff-run
+
+views:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-views
 
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 
 final-checks: check-cells-final check-pins-final check-floorplan-final scan-shift-final xprop sram-offsets
 

@@ -75,30 +75,32 @@ RV3   medium   The ring had no flow control, so a reply and The controller keeps
 The first full pass (runs R14 and R17) and a reading of its records showed the
 faults below. Each was checked against the runs' figures or shown by a
 simulation, and the plan and the RTL were changed. The closure runs start at
-R19, and a row whose covering run has not been made yet says so.
+R19, and the sign-off run R31 (on the routed layout R28, before its ECO) is the
+last that measured them.
 
 ===== ======== ============================================ ============================================ ====================================
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ====================================
 DR9   medium   The SRAM clock lead was asked to lie within  The lead is set at the slow corner (about    sign-off slack at SS and FF on the
-               40 to 80 ps at every corner. The macro views 40 to 80 ps) and reported at each corner.    macro paths; ``make sram-offsets``
-               are typical only, so their delays do not     The criteria are setup and hold on every     at each corner (closure runs, not
-               scale while the tree's cells do (about 0.53  macro path at SS and FF, from sign-off.      yet run)
-               from slow to fast). R17 had 11 of 16 leads
+               40 to 80 ps at every corner. The macro views 40 to 80 ps) and reported at each corner.    macro paths: met in R31 (worst hold
+               are typical only, so their delays do not     The criteria are setup and hold on every     +5.5 ps SS, +1.8 ps FF); ``make
+               scale while the tree's cells do (about 0.53  macro path at SS and FF, from sign-off.      sram-offsets`` reports the lead at
+               from slow to fast). R17 had 11 of 16 leads                                                each corner
                outside at slow and 3 at fast, and a window
                that holds at both corners is 4.5 ps wide.
-DR10  medium   Repair before detailed route aimed at zero   Repair before detailed route aims at margins sign-off slack; the run table's
-               slack with estimated parasitics. Global      taken from the measured gap (setup 20 ps,    global-route against extracted
-               route read -1.0 ps setup and +9.3 ps hold,   hold 20 ps), and the last ps are closed by a figures (closure runs, not yet run)
-               the extracted layout -16.3 ps and -7.9 ps    scripted ECO on the routed database with
-               (FF).                                        extracted parasitics at each corner.
+DR10  medium   Repair before detailed route aimed at zero   Repair before detailed route aims at margins sign-off slack: R28 read setup +11.8
+               slack with estimated parasitics. Global      taken from the measured gap (setup 20 ps,    ps at global route and +6.5 ps at
+               route read -1.0 ps setup and +9.3 ps hold,   hold 20 ps), and the last ps are closed by a sign-off (R31); hold +18.3 ps at
+               the extracted layout -16.3 ps and -7.9 ps    scripted ECO on the routed database with     global route, -7.2 ps at sign-off on
+               (FF).                                        extracted parasitics at each corner.         one input path, which the ECO (R32)
+                                                                                                         repairs
 DR11  medium   The split clock gates kept their SE pins on  The scan-enable net is buffered as a tree    sign-off electrical check in func
-               the scan-enable net of the original gate,    by the flow's repair with the case analysis  and shift (closure runs, not yet
-               which no stage repaired because the SDC      lifted around it at every stage that         run)
-               holds ``scan_en`` constant. R17 read 1,119   repairs.
+               the scan-enable net of the original gate,    by the flow's repair with the case analysis  and shift: no SE pin over in R31; 81
+               which no stage repaired because the SDC      lifted around it at every stage that         pins of 17 routed data nets over 320
+               holds ``scan_en`` constant. R17 read 1,119   repairs.                                     ps, repaired by the ECO (R32)
                SE pins up to 1.78 ns against 0.32 ns.
 DR12  medium   The port-register trim estimated clock       The trim runs after global route on global-  sign-off clocks check at every
-               arrivals with placement parasitics, and the  route parasitics, aims at 30 ps from the     corner (closure runs, not yet run)
+               arrivals with placement parasitics, and the  route parasitics, aims at 30 ps from the     corner: passed in R31
                extracted tree arrived about 50 ps earlier,  mean, and is checked again with extracted
                so 7 port registers ended up to 84.7 ps from parasitics in the ECO.
                the mean against 47.1 ps.
@@ -118,8 +120,8 @@ RV6   medium   The skew buffer's 8-bit unread count wraps   The bound (at most 2
                the group within a few writes after an       in every simulation.                         ``latency`` and ``stall``); bench
                overflow. Nothing checked that bound.                                                     ``stall``
 RV7   medium   The worst setup path of R17 (-16.3 ps) ran   The aligner keeps a registered copy of the   placed and routed timing of the
-               from the register file's ``LANE_CONFIG``     ``LANE_CONFIG`` fields and the write strobe, aligner (closure runs, not yet run)
-               fields, placed in the middle of the die, to  loaded one cycle after the write, whose
-               the aligner's rank registers.                timing of effect the interface datasheet
+               from the register file's ``LANE_CONFIG``     ``LANE_CONFIG`` fields and the write strobe, aligner: the worst setup path of R31
+               fields, placed in the middle of the die, to  loaded one cycle after the write, whose      (+6.5 ps) no longer starts at the
+               the aligner's rank registers.                timing of effect the interface datasheet     register file
                                                             states in section 7.4.
 ===== ======== ============================================ ============================================ ====================================

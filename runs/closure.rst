@@ -344,3 +344,76 @@ SRAM write-data pin of lane 1). So the output-gate enables, at +11.8 ps on
 global-route parasitics, are no longer the worst once extracted, and the
 routed block meets timing in the flow's reading with less than the 20 ps
 margins. No sign-off run, ECO or hand-off of R28 was made in this session.
+
+6. R31: sign-off of R28, and the ECO (R32)
+==========================================
+
+6.1 R31: the sign-off command on R28's routed database
+------------------------------------------------------
+
+R31 is ``signoff run signoff/frx_deinterleaver.toml -D final=r28 -j 12
+--record`` on R28's ``6_final.odb`` and GDS (37 minutes), so on the
+routed layout before any ECO. It ended SIGNOFF FAIL with 24 checks passed;
+the two that failed, ``ir`` and ``clocks``, failed only because their
+pending rows no longer matched a miss:
+
+::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 81 pins over; worst place17478/A 0.3786 ns (at most 0.32)
+            fail slew/shift/SS: 81 pins over; worst place17478/A 0.3786 ns (at most 0.32)
+    OPEN  slack        30 of 36 items passed
+            fail hold/func/SS: -0.007237 ns, client_ready to u_output.advance$_SDFF_PP1_/D; 2 of 46887 endpoints miss
+            fail hold/func/TT: -0.001581 ns, client_ready to u_output.advance$_SDFF_PP1_/D; 2 of 46887 endpoints miss
+            fail hold/func/FF: -0.001829 ns, scan_in[16] to g_lane[1].u_lock.out_block[44]$_DFF_P_/SI; 1 of 46887 endpoints miss
+            (the same three in mode shift)
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row frx_deinterleaver:ir: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row frx_deinterleaver:clocks: remove the row
+    figures: setup_slack_ns=0.006529 hold_slack_ns=-0.007237 power_mw=192.51 wire_length_um=1.1749e+06
+
+So at sign-off, with its own extraction, R28 meets setup at every corner
+(+6.5 ps at SS on ``u_aligner.available[15]``, the figure that the flow's
+own reading of the final SPEF also gave), and the port registers, clock-pin
+slew, the static drop of both rails, DRC, LVS and the macro checks pass.
+Every path through an SRAM meets setup and hold at SS and FF (worst hold
++5.5 ps at SS, SRAM read data of lane 2, and +1.8 ps at FF, SRAM write
+data of lane 1), which is the criterion that DR9 gives the SRAM clock lead.
+
+Figures of R31 against the first full pass's sign-off (R17 on R14; R18 for
+the drop):
+
+::
+
+    ============================ ==================== ====================
+    Sign-off check               R17/R18 (R14)        R31 (R28)
+    ============================ ==================== ====================
+    setup, SS                    -16.3 ps             +6.5 ps
+    hold, worst corner           -7.9 ps FF           -7.2 ps SS (2 ends)
+    slew over 320 ps at SS       1,119 SE pins        81 pins, 17 nets
+    port registers from mean, SS 84.7 ps (limit 47.1) 37.8 ps
+    port registers, TT and FF    over at TT           24.3 and 24.9 ps
+    clock-pin slew at TT         78.8 ps (limit 60)   52.9 ps
+    static drop VDD, VSS         4.26%, within 3%     1.33%, 1.35%
+    power on the workload, TT    198.7 mW             192.5 mW
+    ============================ ==================== ====================
+
+What is left are three hold endpoints and the slew of 81 pins:
+
+- ``client_ready`` to ``u_output.advance``: the port budget's reference is
+  the register whose clock arrives nearest the mean (0.482 ns at SS),
+  while the port trim had given ``advance`` two delay buffers (0.589 ns);
+  with 107 ps of data path and 8 ps of uncertainty the minimum path misses
+  by 7.2 ps. The flow's own reading had +5.5 ps at SS because it timed the
+  flow's written SDC, in which the reference was fixed before the SPEF was
+  read; sign-off reads the SPEF first and the SDC after it.
+- ``scan_in[16]`` into a scan input of lane 1's overhead lock, -1.8 ps at
+  FF: a scan-port hop with no hold buffer.
+- 17 nets whose slew exceeds the cells' 320 ps limit at SS only once
+  routed (outputs of crossbar transport registers and of placement
+  buffers, 321 to 379 ps): their routed wires are longer than the global
+  routes that the repair before detailed route saw.
+
+The ECO now reads the SPEF ahead of the SDC, as sign-off does (commit of
+this section), and its first report equals sign-off's figures to 0.4 ps.

@@ -11,18 +11,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The parasitics go in ahead of the SDC, as in sign-off: the port budgets
+# take as reference the register whose clock arrives nearest the mean, and
+# that choice is made when the SDC is read.
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-read_spef -corner slow $base/6_final.spef
-read_spef -corner fast $base/6_final.spef
-
-puts "Before the repair, extracted"
-report_wns -max
-report_tns -max
-report_wns -min
-report_tns -min
+proc eco_report {title} {
+  puts $title
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts [format "  worst %s at %s %8.1f ps  %s" $side $corner [get_property $path slack] \
+              [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "Before the repair, extracted"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -53,6 +63,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+eco_report "After the repair, before routing (new nets estimated)"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
