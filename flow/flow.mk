@@ -184,13 +184,31 @@ scan-shift-final:
 # ----------------------------------------------------------------------------
 # Repairs the final layout of the base variant with its extracted parasitics
 # and writes a variant of its own, which then gets the final report and GDS.
+# Threshold-voltage swaps need no routing; when buffers were added, their
+# nets are routed with every other net held (eco_hold_wires.py), and the
+# fill is placed after.
 ECO_VARIANT   ?= eco
 ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/frx_deinterleaver/$(ECO_VARIANT)
+ECO_LOGS      := $(FLOW_BUILD)/logs/asap7/frx_deinterleaver/$(ECO_VARIANT)
+ECO_HOLD       = openroad -python -exit $(FLOW_ROOT)/flow/scripts/eco_hold_wires.py
 
 .PHONY: eco
 
 eco: $(CELL_SET)/dont_use.txt
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_*
 	$(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE_RESULTS=$(FLOW_RESULTS) \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
+	set -o pipefail; if [ -f $(ECO_RESULTS)/6_eco_pre.odb ]; then \
+	  $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_held.odb \
+	    $(ECO_RESULTS)/6_eco_held.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold.log && \
+	  $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+	    ECO_HELD_DB=$(ECO_RESULTS)/6_eco_held.odb ECO_ROUTED_DB=$(ECO_RESULTS)/6_eco_routed.odb \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run && \
+	  $(ECO_HOLD) restore $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_restored.odb \
+	    $(ECO_RESULTS)/6_eco_held.txt 2>&1 | tee $(ECO_LOGS)/6_eco_restore.log && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_RESTORED_DB=$(ECO_RESULTS)/6_eco_restored.odb \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish run; \
+	fi
+	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -417,3 +417,73 @@ What is left are three hold endpoints and the slew of 81 pins:
 
 The ECO now reads the SPEF ahead of the SDC, as sign-off does (commit of
 this section), and its first report equals sign-off's figures to 0.4 ps.
+
+6.2 R32: ECO by buffers and routing, stopped by the router
+----------------------------------------------------------
+
+R32 ran the ECO stage of commit ``faf00cf`` on R28 (``make eco
+FLOW_VARIANT=r28``, 8 threads). Its first report equalled sign-off's (hold
+-6.8 ps at SS on ``u_output.advance``, -1.8 ps at FF on the scan hop of
+lane 1, the same slew list). ``repair_design`` put 18 buffers on the 17
+nets, ``repair_timing -hold`` 16 buffers on the 17 endpoints under the 5 ps
+margin (worst then +2.4 ps at FF, RSZ-0064), setup stayed at +6.5 ps, and
+33 wires were taken out. The detailed route that followed worked over the
+whole block: track assignment of every guide, and a first iteration that had
+reached 4,775 violations at 90% after 42 minutes and 45.7 GB, when it stopped
+with DRT-1231 on the scan-enable pin of an output-stage skid register, a net
+that the ECO had not touched. The run wrote no database.
+
+So an ECO that adds cells costs a detailed route of the whole block (about
+as long as the first one) and can stop on nets it did not touch.
+
+6.3 R33: threshold-voltage swaps, then routing with the other nets held
+-----------------------------------------------------------------------
+
+The ECO stage now repairs in two steps. The first only swaps threshold
+voltage: the RVT and LVT masters of a cell have the same outline and pins,
+so no wire moves. Drivers of nets over the slew limit go from RVT to LVT,
+and cells on a hold path under the margin go from LVT to RVT, each swap kept
+only if the setup paths through the cell keep the 5 ps setup margin. A first
+version crashed in OpenSTA when it read a path object after a swap (every
+path object goes stale once the netlist changes); the endpoints and pins are
+now taken out before the first swap.
+
+R33 (``make eco FLOW_VARIANT=r28``) swapped the 17 drivers of the slew nets
+(crossbar transport registers SDFHx2 and one decoder register, RVT to LVT)
+and three cells on the ``client_ready`` hold path (the input buffer, an
+AOI21 and a buffer, LVT to RVT: -6.8, -0.3, +4.1, +10.0 ps). That left:
+
+::
+
+    ECO: after the swaps 1 slew pins over, hold -1.8 ps, setup 6.5 ps
+
+one pin at 321.7 ps (the far end of a 104 um net of 11 loads whose driver
+was already swapped) and the scan hop ``scan_in[16]`` to lane 1's overhead
+lock at FF, whose two buffers are RVT already. The second step then put 1
+buffer on the slew net and 15 hold buffers on the 16 endpoints under 5 ps
+(worst hold then +2.4 ps at FF, setup +6.5 ps), and took the wires of 16
+nets out.
+
+These nets were routed with every other routed net held
+(``flow/scripts/eco_hold_wires.py``): each of the 124,281 untouched signal
+nets became special, with its wire's 2,634,367 shapes copied into special
+wiring and its route guides cleared, and its wire kept in a child block; the
+router then routed only the 32 remaining nets against the held shapes, and
+each held net got its kept wire back afterwards. Three faults of the method
+were found on a small routed block (the platform's example design) before it
+ran here: the router reads every net's guides (DRT-0218 on held nets), its
+write-back crashes on the access points that the first detailed route
+stored, and it clears the wires of special nets, which is why the wires are
+kept in a child block rather than in the special nets themselves. Detailed
+route took 6 minutes at 6.4 GB in 47 iterations: 33, 20, 13, 7 and 7
+violations, then 1 (2 in two iterations) until the last, which ended with 0. The fill (177,799
+cells) was placed after; the design-is-routed check of that last session
+was seen failing on the database before routing.
+
+The rule's last step then stopped on an error of the ECO session itself
+(``invalid command name "_write_sdc"`` after its last subprocess had ended),
+although every database had been written; the subprocesses now run as
+steps of the make rule instead of from inside the ECO session, and areas of
+2 um around each changed cell are left free for the router, so that the
+nets that pass over a new cell can move too. R33's final report and GDS
+were made by the rule's last line by hand.

@@ -64,6 +64,9 @@ R28   global route, trim, repair   GRT        +11.8      0         +18.3  0     
 R28   detailed route, fill, GDS    route      +6.5       0         +1.8   \-       0     \-         closure
 R29   R28 and enable-cell copies   CTS        -22.0      -117      -34.5  \-       \-    43,723     closure
 R30   clean checkout, 6fe26ec      placement  \-         \-        \-     0        \-    \-         this table
+R31   sign-off of R28, before ECO  signoff    +6.5       0         -7.2   \-       0     \-         closure
+R32   ECO of R28 by buffers        ECO, stop  +6.5       \-        +2.4   \-       \-    \-         closure
+R33   ECO: swaps, held routing     ECO        +6.5       \-        +2.4   \-       0     \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
