@@ -482,8 +482,54 @@ was seen failing on the database before routing.
 
 The rule's last step then stopped on an error of the ECO session itself
 (``invalid command name "_write_sdc"`` after its last subprocess had ended),
-although every database had been written; the subprocesses now run as
-steps of the make rule instead of from inside the ECO session, and areas of
-2 um around each changed cell are left free for the router, so that the
-nets that pass over a new cell can move too. R33's final report and GDS
-were made by the rule's last line by hand.
+although every database had been written. The subprocesses now run as steps
+of the make rule instead of from inside the ECO session. R33's final report
+and GDS were made by the rule's last line by hand (``do-6_report do-gds`` on
+the variant ``eco``, 6 minutes).
+
+6.4 R34: sign-off of R33, and the patches that the held copy left out
+---------------------------------------------------------------------
+
+R34 is the sign-off command on R33's database (``-D final=eco -j 10
+--record``, 41 minutes). Every timing and electrical check passed, and the
+two pending rows failed only because nothing failed under them any more:
+
+::
+
+    setup_slack_func_SS_ns=0.006529  hold_slack_func_SS_ns=0.005512
+    hold_slack_func_TT_ns=0.002798   hold_slack_func_FF_ns=0.002352
+    slew/func/SS pass 0 pins over; worst place17403/A 0.3191 ns (at most 0.32)
+    port_skew/func/SS/core_clk pass 0.037839 ns (at most 0.047059)
+    slew/func/TT pass 52.881 ps (at most 60)
+    drop/VSS 1.346 % (at most 3), 9.42 mV
+    FAIL  drc      fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (243.64, 172.94)
+                   fail rule/M3.S.6: 2 at (184.20, 47.65), (307.83, 9.55)
+    FAIL  routing  fail rules/Corner_Spacing/M2: 1 ... _004945_ and _005362_ at 243.642 172.935 um
+                   fail rules/Corner_Spacing/M3: 3 ... _004138_ and net38803 at 184.203 47.653 um, ...
+    SIGNOFF FAIL frx_deinterleaver (not signed off): 24 passed; failed: routing, drc, slack, electrical
+
+The DRC and routing misses all lie at nets of the ECO (``net388*`` are the
+new buffers' nets). R31 had none of them in the same DRC windows. Their
+cause is in the held copy: the path iterator that ``eco_hold_wires.py``
+used to copy each held wire leaves out the wire's patch rectangles (its
+RECT entries, the router's minimum-area patches), so the router did not see
+228,618 patch shapes and placed some new wires within the corner spacing of
+one. The script now reads the patches from the wire's raw entries (the
+decoder's ``getRect`` cannot be called from Python) and holds them too; on
+the platform's example design the patch of each wire came out as a 23 x 18
+nm M2 rectangle beside its via, and R28's held copy grew to 2,862,985
+shapes.
+
+R35 tried leaving free, besides the touched nets, every routed net with a
+shape within 2 um of a changed cell (1,428 nets), so that nets passing over
+a new cell could move too. The router then started from 538 violations
+(R33: 33) and had 447 in its second iteration at 24.9 GB; it was stopped,
+and the stage holds every untouched net, as in R33. R36 ran the make rule as
+committed on R28 with 4 router threads and was stopped once the patch fault
+was found.
+
+R37 is the make rule with the patches held (``make eco FLOW_VARIANT=r28
+ECO_VARIANT=eco2``, 8 threads): the same 20 swaps and 16 buffers as R33;
+the router went 33, 20, 13, 7, 7, then mostly 1 violation, and 0 in its
+49th iteration; restore, fill (177,799 cells), final report and GDS
+followed.

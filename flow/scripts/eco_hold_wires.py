@@ -39,6 +39,56 @@ def read_block(path):
     return db, db.getChip().getBlock()
 
 
+RAW_RECT = 14      # low five bits of a wire opcode: a patch rectangle
+RAW_OPERAND = 11   # its three further operands
+
+
+def patches(net, wire):
+    """The wire's patch rectangles (RECT entries: deltas from the point
+    before them, on the layer of their path), in the order of the stream.
+    The path iterator leaves them out, and the decoder's getRect cannot be
+    called from Python, so they are read from the raw entries and the
+    decoder only gives each one's point and layer."""
+    raw = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == RAW_RECT:
+            operands = [wire.getData(index + step) for step in range(4)]
+            if any(wire.getOpcode(index + step) & 0x1F != RAW_OPERAND for step in (1, 2, 3)):
+                sys.exit(f"eco_hold_wires: unexpected patch entry on {net.getName()}")
+            raw.append(operands)
+    codes = {getattr(odb.dbWireDecoder, name): name for name in dir(odb.dbWireDecoder) if name.isupper()}
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    found = []
+    points = {}
+    layer = point = None
+    while True:
+        code = codes.get(decoder.next())
+        if code == "END_DECODE":
+            break
+        if code in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            layer = decoder.getLayer()
+            if code != "PATH":
+                point = points.get(decoder.getJunctionValue())
+        elif code == "POINT":
+            point = tuple(decoder.getPoint())
+            points[decoder.getJunctionId()] = point
+        elif code == "POINT_EXT":
+            point = tuple(decoder.getPoint_ext()[:2])
+            points[decoder.getJunctionId()] = point
+        elif code in ("VIA", "TECH_VIA"):
+            points[decoder.getJunctionId()] = point
+        elif code == "RECT":
+            if point is None or layer is None or len(found) >= len(raw):
+                sys.exit(f"eco_hold_wires: patch without a point on {net.getName()}")
+            dx1, dy1, dx2, dy2 = raw[len(found)]
+            x, y = point
+            found.append(("box", (x + dx1, y + dy1, x + dx2, y + dy2), layer, 0, 0))
+    if len(found) != len(raw):
+        sys.exit(f"eco_hold_wires: {len(raw)} patches on {net.getName()}, {len(found)} placed")
+    return found
+
+
 def wire_shapes(net, wire):
     """The shapes of a wire as (kind, box, what, x, y): kind "via" with its
     via master and origin, or "box" with its layer."""
@@ -62,7 +112,7 @@ def wire_shapes(net, wire):
                 shapes.append(("via", corners, via, x, y))
             else:
                 shapes.append(("box", corners, shape.getTechLayer(), 0, 0))
-    return shapes
+    return shapes + patches(net, wire)
 
 
 def copy_shapes(net, shapes):
