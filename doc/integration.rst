@@ -11,10 +11,13 @@ Uglich-FRX receive deinterleaver: integration notes
 
 ``frx_deinterleaver`` is handed to chip integration as a hard block, placed
 eight times on the chip, once per port pair. ``make handoff`` writes the views
-below from the final database of the first full pass (run R14), and ``make
-check-views`` checks their pins, directions, size and cells against each other.
-Timing figures here are read from the slow and fast models of R14 and the log
-of the run that wrote them, sign-off figures from runs R17 and R18.
+below from the ECO's final database, and ``make check-views`` checks their
+pins, directions, size and cells against each other (``make views`` runs
+both). Timing figures here are read from the slow and fast models that
+``make views`` wrote from the ECO's layout of run R39 (``FINAL_VARIANT=eco3``)
+by ``scripts/lib_summary.py``, and from the log of that run; sign-off figures
+are from run R34. The design is not yet signed off (README), and the views of
+release 1.0 are to be written by its one clean run.
 
 =============================== ==================================================
 File                            Content
@@ -77,8 +80,7 @@ Index         Pins
 Signals are routed on M1 to M7 inside the block. The supply grid uses the M1
 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps 0.544 um wide at
 21.6 um, M8 straps 1.6 um wide at 6.4 um and M9 straps 1.6 um wide at 25.2 um,
-with VDD and VSS half a pitch apart. The M8 pitch is the one set after run
-R19, and the views of R14 still carry M8 at 25.2 um. The M9 straps are the
+with VDD and VSS half a pitch apart. The M9 straps are the
 block's supply pins, 13 for VDD and 14 for VSS, from y = 4.311 to 220.329 um.
 
 The abstract obstructs every layer from M1 to M9 over 0, 0 to 350.028,
@@ -100,19 +102,17 @@ the sign-off configuration hold 35 VDD bumps (168 points) and 28 VSS bumps
 
 The block's share of the static drop is limited to 3% of the 0.7 V supply,
 21 mV per rail, from the M9 source points (specification, section 7). The
-drop of the package, the bumps and the top's own grid adds to it. The limit is
-not yet met, as the measured drop below shows.
+drop of the package, the bumps and the top's own grid adds to it. Sign-off
+reads the block's share as below (run R34, with the workload's activity).
 
-===== ========== ======================== ========================
-Rail  Limit      R17, first bump pattern  R18, pattern centred
-===== ========== ======================== ========================
-VDD   21 mV, 3%  3.25%                    4.26%, 29.8 mV
-VSS   21 mV, 3%  6.88%, 48.2 mV           within 3%
-===== ========== ======================== ========================
+===== ========== ================= ==========================================
+Rail  Limit      Drop              Worst point
+===== ========== ================= ==========================================
+VDD   21 mV, 3%  9.3 mV, 1.33%     lane 5 flag SRAM, (251.5, 114.0) um
+VSS   21 mV, 3%  9.4 mV, 1.35%     lane 6 flag SRAM, (275.8, 113.7) um
+===== ========== ================= ==========================================
 
-The worst VSS point of R17 is the lane 6 payload SRAM in the east column, and
-the worst VDD point of R18 the lane 4 payload SRAM in the north row. The
-power on the workload is 198.7 mW (R17), with the SRAMs at the
+The power on the workload is 192.5 mW at TT (R34), with the SRAMs at the
 specification's 8 and 2 mW each, which makes the drop an estimate as well.
 
 5. Clocks
@@ -142,10 +142,10 @@ account.
 =========== ======== =========== =========== ===================
 Clock       Model    Minimum     Maximum     Mean register
 =========== ======== =========== =========== ===================
-core_clk    slow     325.0 ps    551.8 ps    465.5 ps
-core_clk    fast     189.8 ps    292.2 ps    260.3 ps
-ring_clk    slow     151.0 ps    170.2 ps    161.5 ps
-ring_clk    fast     80.5 ps     90.2 ps     85.6 ps
+core_clk    slow     343.7 ps    581.4 ps    476.8 ps
+core_clk    fast     197.8 ps    332.1 ps    266.1 ps
+ring_clk    slow     151.6 ps    169.0 ps    161.7 ps
+ring_clk    fast     80.7 ps     89.2 ps     85.6 ps
 =========== ======== =========== =========== ===================
 
 6. Port budgets
@@ -182,11 +182,11 @@ to the clock edge at the pin, and clock to output is at the SDC's load.
 Ports            Setup, slow  Hold, fast   Clock to output, slow Clock to output,
                                                                  fast (minimum)
 ================ ============ ============ ===================== =================
-pcs0_*, pcs1_*   -47.2 ps     213.8 ps     \-                    \-
-client_ready     -80.6 ps     143.4 ps     \-                    \-
-client_* outputs \-           \-           622.5 to 720.5 ps     335.4 ps
-ring_in_*        49.0 ps      57.9 ps      \-                    \-
-ring_out_*       \-           \-           294.3 to 328.6 ps     148.0 ps
+pcs0_*, pcs1_*   -98.1 ps     227.1 ps     \-                    \-
+client_ready     -130.4 ps    217.7 ps     \-                    \-
+client_* outputs \-           \-           624.3 to 771.6 ps     336.3 ps
+ring_in_*        84.6 ps      45.7 ps      \-                    \-
+ring_out_*       \-           \-           295.3 to 334.7 ps     148.5 ps
 ================ ============ ============ ===================== =================
 
 7. Resets
@@ -220,7 +220,7 @@ In shift mode both clocks come from the tester at 100 MHz, and a load takes
 about 6.9 us. ``scan_en`` is a static pin. Both SDCs fix it by case analysis,
 so no arc of the models times it. It must settle before the first shift edge
 and before the capture edge. Its delay across the block is not yet measured.
-Every chain shifts on R14's final layout (``make scan-shift-final``).
+Every chain shifts on the ECO's layout of R39 (``make scan-shift-final``).
 
 9. Register ring
 ================
@@ -247,8 +247,10 @@ with the shift SDC's budgets. The models leave out the items below.
 - Slew dependence. Setup and hold are single values, and clock to output
   depends on the output load alone.
 - Power data. VDD and VSS appear as plain input pins with no arcs.
-- The open timing items inside the block: setup -16.3 ps on 9 endpoints and
-  hold -7.9 ps on 13 at FF (R17), which the ECO is to repair.
+- The block's own slack: setup +6.5 ps at SS and hold +2.4 ps at FF at
+  sign-off after the ECO (R38). Hold inside a block can read several ps
+  worse in flat timing at the top than in the block alone, and these
+  margins are small, so the top should time the block flat.
 
 The SRAM macros have a typical Liberty view only, which both corners read. Every
 figure through the macros is therefore an estimate, including the SRAM read

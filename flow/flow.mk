@@ -185,12 +185,22 @@ scan-shift-final:
 # Repairs the final layout of the base variant with its extracted parasitics
 # and writes a variant of its own, which then gets the final report and GDS.
 # Threshold-voltage swaps need no routing; when buffers were added, their
-# nets are routed with every other net held (eco_hold_wires.py), and the
-# fill is placed after.
+# nets are routed with every other net held (eco_hold_wires.py). The router
+# does not keep the corner rule against held shapes, and cannot move a held
+# wire, so each further pass frees the held nets that the last one named in
+# a violation or left corner to corner with a routed wire, up to
+# ECO_PASSES; the fill is placed after.
 ECO_VARIANT   ?= eco
 ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/frx_deinterleaver/$(ECO_VARIANT)
 ECO_LOGS      := $(FLOW_BUILD)/logs/asap7/frx_deinterleaver/$(ECO_VARIANT)
+FLOW_REPORTS_ECO := $(FLOW_BUILD)/reports/asap7/frx_deinterleaver/$(ECO_VARIANT)
+# Routing passes of the ECO: each one frees the held nets that the last one
+# named in a violation or left corner to corner with a routed wire
+ECO_PASSES    ?= 4
 ECO_HOLD       = openroad -python -exit $(FLOW_ROOT)/flow/scripts/eco_hold_wires.py
+ECO_ROUTE      = $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+                   ECO_HELD_DB=$(ECO_RESULTS)/6_eco_held.odb ECO_ROUTED_DB=$(ECO_RESULTS)/6_eco_routed.odb \
+                   RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl
 
 .PHONY: eco
 
@@ -200,11 +210,18 @@ eco: $(CELL_SET)/dont_use.txt
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 	set -o pipefail; if [ -f $(ECO_RESULTS)/6_eco_pre.odb ]; then \
-	  $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_held.odb \
-	    $(ECO_RESULTS)/6_eco_held.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold.log && \
-	  $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-	    ECO_HELD_DB=$(ECO_RESULTS)/6_eco_held.odb ECO_ROUTED_DB=$(ECO_RESULTS)/6_eco_routed.odb \
-	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run && \
+	  : > $(ECO_RESULTS)/6_eco_free.txt; pass=1; \
+	  while :; do \
+	    $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_held.odb \
+	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_free.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold$$pass.log || exit 1; \
+	    $(ECO_ROUTE) RUN_LOG_NAME_STEM=6_eco_route$$pass run || exit 1; \
+	    cp $(FLOW_REPORTS_ECO)/6_eco_drc.rpt $(FLOW_REPORTS_ECO)/6_eco_drc$$pass.rpt; \
+	    status=0; $(ECO_HOLD) free $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_held.txt \
+	      $(FLOW_REPORTS_ECO)/6_eco_drc.rpt $(ECO_RESULTS)/6_eco_free.txt 2>&1 | tee $(ECO_LOGS)/6_eco_free$$pass.log || status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 3 ] && [ $$pass -lt $(ECO_PASSES) ] || { echo "ECO: routing not clean after pass $$pass"; exit 1; }; \
+	    pass=$$((pass + 1)); \
+	  done; \
 	  $(ECO_HOLD) restore $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_restored.odb \
 	    $(ECO_RESULTS)/6_eco_held.txt 2>&1 | tee $(ECO_LOGS)/6_eco_restore.log && \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_RESTORED_DB=$(ECO_RESULTS)/6_eco_restored.odb \
@@ -212,3 +229,4 @@ eco: $(CELL_SET)/dont_use.txt
 	fi
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -533,3 +533,69 @@ ECO_VARIANT=eco2``, 8 threads): the same 20 swaps and 16 buffers as R33;
 the router went 33, 20, 13, 7, 7, then mostly 1 violation, and 0 in its
 49th iteration; restore, fill (177,799 cells), final report and GDS
 followed.
+
+6.5 R38: the corner rule against held shapes, and the cell set
+--------------------------------------------------------------
+
+R38 is the sign-off command on R37 (``-D final=eco2``, pending rows empty,
+38 minutes): SIGNOFF FAIL with 26 checks passed and only ``drc`` and
+``routing`` failed, on the same three DRC markers as R34 at the same
+coordinates and five corner-spacing pairs in the routing check, each
+between a net that the ECO routed and a held one (for example ``_004945_``,
+routed, against ``_005362_``, held, at 243.642 172.935 um on M2). So the
+patches were not the cause: the router keeps the spacing rules against held
+shapes but not the corner-to-corner rule (CORNERSPACING, 20 nm on M2 and
+M3), and it reported 0 violations with these in place. Slack, electrical,
+clocks, IR drop, LVS and the macro checks passed on R37.
+
+The project's own check of the final layout then failed on R37:
+
+::
+
+    fractional_drive         15
+    FAIL 15 banned instances
+    CELLS FAIL
+
+The ECO session read the database and Liberty without ORFS's stage
+loader, so the cell set's don't-use list was never applied, and
+``repair_timing -hold`` took fractional-drive buffers. ``eco_repair.tcl``
+now applies ``DONT_USE_CELLS`` after reading the SDC. R39 (``ECO_VARIANT=eco3``)
+is the stage with that fix: the same 20 swaps, 1 slew buffer and 16 hold
+buffers from the approved cells (17 cells; hold then at least +5.0 ps at
+every endpoint in the ECO's own reading, no RSZ-0064), routed as in R37.
+On R39 ``make views final-checks`` passed the hand-off views' check, the
+cell check (0 banned, 0% SLVT), pin order, floorplan, the scan shift of
+every chain and the four-state reset check.
+
+For the corner rule, ``eco_hold_wires.py neighbours`` lists the held nets
+with a shape that faces a routed net's shape corner to corner on the same
+layer, under 20 nm apart in x and in y (a square region, so it takes in at
+least what the rule's distance does). On R37 it found 15 such nets among
+the 57 routed ones, and they include the held net of all five pairs that
+R38 reported. The make rule now routes in two passes when that list is not
+empty: the second holds every net but those, so the router routes them
+with the touched nets under every rule, and the list taken again after the
+second pass must be empty, or the stage stops.
+
+6.6 R40 and R41: routing passes that free the held nets in the way
+-------------------------------------------------------------------
+
+R40 (``ECO_VARIANT=eco4``) ran the two-pass rule: the first pass as in R39
+(34, 18, 10, 7, 7, then 1 violation, 0 at its end), then 14 held nets corner
+to corner with a routed wire left free for the second. The second pass went
+60, 47, 39, 15, 15, 2, then 1 or 4 for the remaining iterations, and ended
+with one short on M3 at (209.41, 47.86) um between ``net16420``, one of the
+freed nets, and ``net18284``, still held. The rule stopped the stage, as it
+should. So a freed net can need room that only another held net can give.
+
+The rule now routes in up to four passes (``ECO_PASSES``): after each,
+``eco_hold_wires.py free`` adds to the free list the held nets named in the
+router's violations and those corner to corner with a routed wire, and the
+next pass holds every other net again from the ECO's database; the loop ends
+when a pass leaves neither, and stops the stage when violations remain
+among free nets alone or the passes run out. R41 (``ECO_VARIANT=eco5``) is
+that rule on R28.
+
+R39's database, whose first-pass routing equals R37's, went to the sign-off
+command as R42, so that one layout has the sign-off figures, the hand-off
+views and the own final checks together.

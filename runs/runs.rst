@@ -67,6 +67,12 @@ R30   clean checkout, 6fe26ec      placement  \-         \-        \-     0     
 R31   sign-off of R28, before ECO  signoff    +6.5       0         -7.2   \-       0     \-         closure
 R32   ECO of R28 by buffers        ECO, stop  +6.5       \-        +2.4   \-       \-    \-         closure
 R33   ECO: swaps, held routing     ECO        +6.5       \-        +2.4   \-       0     \-         closure
+R34   sign-off of R33              signoff    +6.5       0         +2.4   \-       3     \-         closure
+R35   R33, nets near cells free    ECO, stop  \-         \-        \-     \-       447   \-         closure
+R36   ECO rule, 4 threads          ECO, stop  \-         \-        \-     \-       \-    \-         closure
+R37   ECO, patches held            ECO        +6.5       \-        +2.4   \-       0     \-         closure
+R38   sign-off of R37              signoff    +6.5       0         +2.4   \-       3     \-         closure
+R39   ECO with the cell set        ECO        +6.5       \-        +5.0   \-       0     \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -86,3 +92,10 @@ checks and the flow to placement side by side, beside R23's global route.
 R30 repeats it on a clean clone of 6fe26ec, with the tree-stage changes of
 R28 (which the CI steps do not reach): all eleven steps passed in 27
 minutes, beside R28's global route on 8 threads.
+
+From R31 on, a sign-off row gives the sign-off command's figures, with hold
+at the worst corner and under DRC the deck's markers in its sampled
+windows. An ECO row gives the ECO session's own reading of setup and hold
+after its repair, before routing, and under DRC the violations that the
+router reported at its end (R35: in its second iteration, when it was
+stopped).

@@ -32,6 +32,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The cell set: without it the repair takes banned cells (R37: 15
+# fractional-drive buffers, found by make check-cells-final)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]

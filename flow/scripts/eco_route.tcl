@@ -3,13 +3,14 @@
 # ============================================================================
 
 # Run by the eco rule on the copy in which eco_hold_wires.py has made every
-# untouched routed net away from the changed cells special, so the router
+# untouched routed net special but those on its free list, so the router
 # routes the remaining nets alone and checks them against every held shape.
-# A violation left in the router's report stops the stage.
+# Its report of violations decides, in eco_hold_wires.py free, whether
+# another pass follows.
 read_db $::env(ECO_HELD_DB)
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
 detailed_route -output_drc $report -verbose 1
-if { ![file exists $report] || [file size $report] > 0 } {
-  error "ECO: the router left violations, see $report"
+if { ![file exists $report] } {
+  error "ECO: the router wrote no report of violations"
 }
 write_db $::env(ECO_ROUTED_DB)

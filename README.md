@@ -10,83 +10,91 @@ blocks of every group on a 16 x 66b valid/ready output through a one-cycle
 16-position crossbar. Configuration and status sit on the chip's register
 ring. The design is flat: hand-written SystemVerilog, 16 SRAM macros
 (8 x 256x256, 8 x 256x34), laid out with OpenROAD-flow-scripts and the
-project's own floorplan, pin, power-grid, scan, clock-tree and repair scripts.
+project's own floorplan, pin, power-grid, scan, clock-tree, repair and ECO
+scripts.
 
-![Final layout of the first full pass, run R14](runs/final_layout.png)
+<img src="runs/final_layout_eco.png" alt="Routed layout after the ECO" width="480">
 
-The design is **not signed off**. The last complete sign-off run (R17, on the
-first full pass R14) ended in SIGNOFF FAIL with 24 checks passed and 4 failed:
-slack, electrical, clocks and ir. Since then the RTL took five post-freeze
-fixes found by review and new tests (specification, section 11), the power
-grid was rebuilt (R19), and the flow gained repair margins, a port-register
-trim on global-route parasitics, the scan-enable repair, a later clock for
-the output stage's clock gates and a patch stage before detailed route. The
-new RTL has been laid out to global route with every timing check met there
-(R28: setup +11.8 ps, hold +18.3 ps, no overflow, port registers -15 to
-+24 ps from the mean). R28 was then routed with no violation left (3 h 45 min,
-46.2 GB on 8 threads) and written to GDS, but not yet signed off, so no
-sign-off figure of the new RTL exists yet. Each open item stands in `signoff/pending`
-with its latest figure.
+The design is **not signed off**, and release 1.0 has not been made. The
+post-freeze RTL is laid out to GDS (R28) and repaired by the scripted ECO
+stage on its routed database (R39: 20 threshold-voltage swaps and 17
+buffers from the approved cells, their nets routed with every other net
+held). The sign-off command on the ECO's layout (R38, on the ECO of R37,
+whose only difference from R39 are 15 banned buffers that the ECO then
+took; see below) passed 26 checks, among them setup, hold, slew,
+capacitance, the clock and port-register checks, the static drop of both
+rails, LVS and the macro checks at every corner, and failed `drc` and
+`routing` on five corner-to-corner spacing pairs between wires that the
+ECO routed and held ones. The ECO stage now routes those held nets again in
+a second pass; that version's sign-off run is listed below as it stands at
+the commit of this README. `signoff/pending` is empty. The design counts as
+signed off only with SIGNOFF PASS from one `make signoff` on a clean
+checkout, which has not been run.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the latest measured
-figure and the run that made it (slow corner SS 0.63 V 100 C unless stated;
-sign-off figures with extracted parasitics). R14 was laid out from commit
-`91697a6`, R17 ran on `37e61fb` and R18 on `c550d00`; R19 to R21 ran on
-commits `d40ce12` to `98b7817` of this series, R28 on `6fe26ec` (its detailed
-route on `3e11838`), and the bench, coverage and
-mutant figures are from commit `ec0be70`. [runs/](runs/runs.rst) has every run.
+Each target of the specification against the latest measured figure and
+the run that made it (slow corner SS 0.63 V 100 C unless stated; sign-off
+figures with the sign-off command's extraction). R28 was laid out with the
+flow of commit `6fe26ec` (its detailed route with the patch stage of
+`3e11838` and `aa89697`); R31 ran on `faf00cf`'s configuration, R34 to R38
+on commits `c2f5999` to `d6cf6ea`; bench, coverage and mutant figures are
+from the same sign-off runs. [runs/](runs/runs.rst) has every run and
+[runs/closure.rst](runs/closure.rst) the closure records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | setup -16.3 ps on 9 endpoints after extraction (R17); +11.8 ps at global route and +6.5 ps on the flow's own extraction of the routed layout (R28, not sign-off) | R17, R28 | open |
-| Hold, every corner and mode | no violation | -7.9 ps FF after extraction (R17); +20.2 ps SS, +18.3 ps FF at global route, +5.5 ps SS and +1.8 ps FF on the flow's own extraction (R28, not sign-off) | R17, R28 | open |
-| Register ring clock, shift mode | 5 ns; 10 ns | met | R17 | met |
-| Slew and capacitance | Liberty's and the SDC's | 1,119 SE pins over (R17); no violation at global route (R28) | R17, R28 | open |
-| Clock tree | sign-off's clock check | 7 port registers to 84.7 ps from the mean, limit 47.1 ps (R17); -15 to +24 ps at global route (R28); clock-pin slew 78.8 ps at TT, limit 60 (R17); 80 clock pins over 65 ps at SS at global route (R28), their two drivers sized before detailed route | R17, R28 | open |
-| Static IR drop | at most 3% per rail | VDD 4.26%, VSS within 3% (R18); 1.46% and 1.36% with the new grid on R14's layout (R19) | R18, R19 | open |
-| Power on the workload | estimate | 198.7 mW (SRAMs at 8 and 2 mW) | R17 | estimate |
-| DRC, LVS, routing | no marker, no open or short | pass (black-box SRAMs) | R17 | met on R14 |
-| Equivalence and RTL proof | proved | pass | R17 | met on R14 |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup +6.5 ps (u_aligner.available[15]); +6.5 ps before the ECO | R38, R31 | met |
+| Hold, every corner and mode | no violation | +5.5 ps SS, +2.8 ps TT, +2.4 ps FF after the ECO; -7.2 ps SS before it | R34, R31 | met |
+| Register ring clock, shift mode | 5 ns; 10 ns | met | R38 | met |
+| Slew and capacitance | Liberty's and the SDC's | 0 pins over, worst 319.1 ps against 320 at SS; 81 pins over before the ECO | R34, R31 | met |
+| Clock tree | sign-off's clock check | port registers 37.8 ps from the mean at SS (limit 47.1), 24.9 ps at FF; clock-pin slew 52.9 ps at TT (limit 60) | R34 | met |
+| Static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.35% (9.4 mV) with the workload's activity ([map](runs/ir_final_vdd.png)) | R34 | met |
+| Power on the workload | estimate | 192.5 mW at TT (SRAMs at the specification's 8 and 2 mW) | R34 | estimate |
+| DRC, LVS, routing | no marker, no open or short | LVS passes; DRC and routing fail on 5 corner-spacing pairs at ECO wires | R38 | open |
+| Equivalence and RTL proof | proved | pass (139 of 69,144 compare points on 20,000 random cycles) | R38 | met |
 | Throughput | 800 Gb/s | 832.1 Gb/s carried, no loss (4% above nominal offered) | bench `workload` | met in simulation |
 | Read to output, uncontended | 6 cycles | within the pin-level bound of the interface datasheet, section 6.3 (13 edges from the third following block's PCS sample), worst 11, on one-lane groups, a group of eight and two of four | bench `latency` | met in simulation |
 | 500 ns skew between PHYs | absorbed | 782 blocks delivered in step | bench `skew` | met in simulation |
-| Cells | about 50,000 | 98,894 synthesized | R21 | over plan; sizes corrected in the specification, nothing cut |
-| Macros | 16 | 16 | R21 | met |
-| Banned cells | 0 | 0 in R14's final database and R21's placement | `make check-cells-final`, CI | met |
+| Cells | about 50,000 | 98,878 synthesized | R38 | over plan; sizes corrected in the specification, nothing cut |
+| Macros | 16 | 16 | R38 | met |
+| Banned cells | 0 | 0 after the ECO with the cell set (R39); 15 in R37, whose ECO ran without it | `make check-cells-final` | met on R39 |
 | SLVT | at most 28% of instances | 0% | `make check-cells-final` | met |
-| Starting utilization | 53% | 53.01% (core 345.7 x 216.0 um, frozen) | R14 | met |
-| Outline | about 1.6:1, long side south | 1.601, die 352.188 x 222.480 um | R14 | met |
-| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final` | met on R14 |
-| SRAM macro paths | setup and hold at SS and FF | no miss among R17's worst paths; not measured since | R17 | open |
+| Starting utilization | 53% | 52.97% of a 345.71 x 216.00 um core (frozen) | `make check-floorplan-final`, R39 | met |
+| Outline | about 1.6:1, long side south | 1.601, die 352.188 x 222.480 um | R39 | met |
+| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final`, R39 | met |
+| SRAM macro paths | setup and hold at SS and FF | pass (worst hold +5.5 ps SS, +2.4 ps FF) | R34 | met |
 | Four-state reset check (Icarus) | no unknown control output | passes | `make xprop` | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | R24 | met |
-| Mutants | the command's bars | 93.3% caught, 90.0% in control logic; 4 survivors that reach no output in functional mode (run record R24) | R24 | met |
-| Scan | full scan, 31 + 1 chains | every chain shifts on R14's final layout | `make scan-shift-final` | met on R14 |
+| Coverage | 90% lines and branches | passes the command's bars | R38 | met |
+| Mutants | the command's bars | passes; 4 survivors, each answered in the mutant record | R38 | met |
+| Scan | full scan, 31 + 1 chains | every chain shifts on the ECO's layout | `make scan-shift-final`, R39 | met |
 
 ## What is closed and what is open
 
-Closed: the specification and interface datasheet, the review table with the
-first full pass's findings (DR9 to DR12, RV4 to RV7), the reference model,
-the RTL with its post-freeze fixes, the self-checking testbench (twelve runs,
-and the parity test with its own SRAM model), the four-state Icarus check,
-coverage and mutants at the sign-off command's bars, the cell set and its
-check, constraints for `func` and `shift`, the power grid, the flow to global
-route with the closure settings, the hand-off views and their check
-(`make check-views`), and the integration notes.
+Closed: the specification and interface datasheet, the review table with
+the first full pass's findings (DR9 to DR12, RV4 to RV7), the reference
+model, the RTL with its post-freeze fixes, the self-checking testbench
+(twelve runs, and the parity test with its own SRAM model), the four-state
+Icarus check, coverage and mutants at the sign-off command's bars, the cell
+set and its check, constraints for `func` and `shift`, the power grid, the
+flow to GDS with the closure settings, the ECO stage, the hand-off views and
+their check (`make views`), and the integration notes. Timing, electrical,
+clock, drop and macro checks pass at sign-off on the ECO's layout.
 
-Open: detailed route, ECO and the whole sign-off run of the new RTL
-(`make signoff`, which runs the ECO stage and signs off its database), and
-with them every row of `signoff/pending`. At global route (R28) the output
-stage's gate enables from `client_ready` are the worst paths, at +11.8 ps
-against the flow's 20 ps margin. The ECO's detailed route works over the
-whole block even for a few nets, about as long as the first detailed route.
-Detailed route took 2 h 35 min and 44.6 GB on 10 threads in R14; the flow now
-holds it at 8 threads. The cell count is about twice the planned 50,000; the
-specification, section 10, gives the measured sizes. The clock-pin slew at
-the typical corner, where sign-off's 60 ps limit applies, is not measured by
-the flow, which loads the slow and fast corners only.
+Open:
+
+- The corner-to-corner spacing of wires routed by the ECO against held
+  wires (R38). The ECO stage's second routing pass is meant to clear it; its
+  sign-off run is the one listed in the run table after this commit.
+- One `make signoff` on a clean checkout ending in SIGNOFF PASS, and
+  release 1.0 from it. The run takes about six hours on this machine
+  (detailed route alone 3 h 35 min on 8 threads), so it has to start at
+  the beginning of a working session.
+- Detailed route peaks at 46.2 GB of the machine's 48 GB on 8 threads
+  (R28). The thread count is pinned, but a machine without swap has little
+  room to spare.
+- The cell count is about twice the planned 50,000; the specification,
+  section 10, gives the measured sizes.
 
 ## Building and testing
 
