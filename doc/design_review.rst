@@ -82,25 +82,26 @@ last that measured them.
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ====================================
 DR9   medium   The SRAM clock lead was asked to lie within  The lead is set at the slow corner (about    sign-off slack at SS and FF on the
-               40 to 80 ps at every corner. The macro views 40 to 80 ps) and reported at each corner.    macro paths: met in R31 (worst hold
-               are typical only, so their delays do not     The criteria are setup and hold on every     +5.5 ps SS, +1.8 ps FF); ``make
-               scale while the tree's cells do (about 0.53  macro path at SS and FF, from sign-off.      sram-offsets`` reports the lead at
-               from slow to fast). R17 had 11 of 16 leads                                                each corner
-               outside at slow and 3 at fast, and a window
+               40 to 80 ps at every corner. The macro views 40 to 80 ps) and reported at each corner.    macro paths: met in R31 and after
+               are typical only, so their delays do not     The criteria are setup and hold on every     the ECO in R38 (worst hold +4.9 ps
+               scale while the tree's cells do (about 0.53  macro path at SS and FF, from sign-off.      SS, +2.4 ps FF); ``make sram-
+               from slow to fast). R17 had 11 of 16 leads                                                offsets`` reports the lead at each
+               outside at slow and 3 at fast, and a window                                               corner
                that holds at both corners is 4.5 ps wide.
 DR10  medium   Repair before detailed route aimed at zero   Repair before detailed route aims at margins sign-off slack: R28 read setup +11.8
                slack with estimated parasitics. Global      taken from the measured gap (setup 20 ps,    ps at global route and +6.5 ps at
                route read -1.0 ps setup and +9.3 ps hold,   hold 20 ps), and the last ps are closed by a sign-off (R31); hold +18.3 ps at
                the extracted layout -16.3 ps and -7.9 ps    scripted ECO on the routed database with     global route, -7.2 ps at sign-off on
-               (FF).                                        extracted parasitics at each corner.         one input path, which the ECO (R32)
-                                                                                                         repairs
+               (FF).                                        extracted parasitics at each corner.         one input path; after the scripted
+                                                                                                         ECO every corner met (R38: hold +2.4
+                                                                                                         ps FF)
 DR11  medium   The split clock gates kept their SE pins on  The scan-enable net is buffered as a tree    sign-off electrical check in func
                the scan-enable net of the original gate,    by the flow's repair with the case analysis  and shift: no SE pin over in R31; 81
                which no stage repaired because the SDC      lifted around it at every stage that         pins of 17 routed data nets over 320
-               holds ``scan_en`` constant. R17 read 1,119   repairs.                                     ps, repaired by the ECO (R32)
+               holds ``scan_en`` constant. R17 read 1,119   repairs.                                     ps there, none after the ECO (R38)
                SE pins up to 1.78 ns against 0.32 ns.
 DR12  medium   The port-register trim estimated clock       The trim runs after global route on global-  sign-off clocks check at every
-               arrivals with placement parasitics, and the  route parasitics, aims at 30 ps from the     corner: passed in R31
+               arrivals with placement parasitics, and the  route parasitics, aims at 30 ps from the     corner: passed in R31 and R38
                extracted tree arrived about 50 ps earlier,  mean, and is checked again with extracted
                so 7 port registers ended up to 84.7 ps from parasitics in the ECO.
                the mean against 47.1 ps.

@@ -596,6 +596,31 @@ when a pass leaves neither, and stops the stage when violations remain
 among free nets alone or the passes run out. R41 (``ECO_VARIANT=eco5``) is
 that rule on R28.
 
-R39's database, whose first-pass routing equals R37's, went to the sign-off
-command as R42, so that one layout has the sign-off figures, the hand-off
-views and the own final checks together.
+R41's first pass equalled R40's (0 violations, 14 held nets to free); its
+second pass ended, like R40's, with the one short, and its free step then
+listed 100 held nets (the second pass's rerouted nets had met new held
+neighbours corner to corner), so the third pass started with 114 free nets
+from 528 violations and was at 1 to 6 violations in its twentieth
+iteration when this record was written. Its result is not part of this
+record.
+
+R42 is the sign-off command on R39's database (``-D final=eco3``), so that
+one layout has the sign-off figures, the hand-off views and the own final
+checks together:
+
+::
+
+    setup_slack_func_SS_ns=0.00653  hold_slack_func_SS_ns=0.00551
+    hold_slack_func_TT_ns=0.00747   hold_slack_func_FF_ns=0.00494
+    slew/func/SS pass 0 pins over; worst place17403/A 0.3191 ns (at most 0.32)
+    FAIL  drc      fail rule/M2.S.6: 1 ... at (243.64, 172.94); fail rule/M3.S.6: 2 ...
+    FAIL  routing  fail rules/Corner_Spacing/M2: 1 ... _004945_ and _005362_ at 243.642 172.935 um
+                   fail rules/Corner_Spacing/M3: 4 ...
+    SIGNOFF FAIL frx_deinterleaver (not signed off): 26 passed; failed: routing, drc
+
+So with the approved cells the ECO's hold buffers reach its 5 ps margin
+(R38's banned ones left +2.4 ps at FF), and the corner pairs are those of
+R38, since R39's routing equals R37's. ``make sram-offsets`` on R39 reports
+8 of the 16 SRAM clock leads outside 40 to 80 ps at the slow corner and 8
+at the fast one, none at the typical one; by DR9 the criterion is the
+macro paths' slack, which passes.

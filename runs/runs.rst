@@ -73,6 +73,9 @@ R36   ECO rule, 4 threads          ECO, stop  \-         \-        \-     \-    
 R37   ECO, patches held            ECO        +6.5       \-        +2.4   \-       0     \-         closure
 R38   sign-off of R37              signoff    +6.5       0         +2.4   \-       3     \-         closure
 R39   ECO with the cell set        ECO        +6.5       \-        +5.0   \-       0     \-         closure
+R40   ECO, two routing passes      ECO, stop  +6.5       \-        +5.0   \-       1     \-         closure
+R41   ECO, up to four passes       ECO        \-         \-        \-     \-       \-    \-         closure
+R42   sign-off of R39              signoff    +6.5       0         +4.9   \-       3     \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -98,4 +101,4 @@ at the worst corner and under DRC the deck's markers in its sampled
 windows. An ECO row gives the ECO session's own reading of setup and hold
 after its repair, before routing, and under DRC the violations that the
 router reported at its end (R35: in its second iteration, when it was
-stopped).
+stopped). R41 was still routing when this table was last written.
