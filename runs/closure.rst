@@ -600,9 +600,12 @@ R41's first pass equalled R40's (0 violations, 14 held nets to free); its
 second pass ended, like R40's, with the one short, and its free step then
 listed 100 held nets (the second pass's rerouted nets had met new held
 neighbours corner to corner), so the third pass started with 114 free nets
-from 528 violations and was at 1 to 6 violations in its twentieth
-iteration when this record was written. Its result is not part of this
-record.
+from 528 violations, was at 6 violations after its 57th iteration, and
+then spent more than seven minutes in the router's 58th iteration (a
+"guides tiles" iteration). It was stopped there, as not converging: each
+pass's rerouted nets meet new held neighbours, so the free list grows
+instead of closing. The rule as committed therefore does not close the
+corner pairs; the stage needs another way (see README, open items).
 
 R42 is the sign-off command on R39's database (``-D final=eco3``), so that
 one layout has the sign-off figures, the hand-off views and the own final

@@ -74,7 +74,7 @@ R37   ECO, patches held            ECO        +6.5       \-        +2.4   \-    
 R38   sign-off of R37              signoff    +6.5       0         +2.4   \-       3     \-         closure
 R39   ECO with the cell set        ECO        +6.5       \-        +5.0   \-       0     \-         closure
 R40   ECO, two routing passes      ECO, stop  +6.5       \-        +5.0   \-       1     \-         closure
-R41   ECO, up to four passes       ECO        \-         \-        \-     \-       \-    \-         closure
+R41   ECO, up to four passes       ECO, stop  \-         \-        \-     \-       6     \-         closure
 R42   sign-off of R39              signoff    +6.5       0         +4.9   \-       3     \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
@@ -101,4 +101,4 @@ at the worst corner and under DRC the deck's markers in its sampled
 windows. An ECO row gives the ECO session's own reading of setup and hold
 after its repair, before routing, and under DRC the violations that the
 router reported at its end (R35: in its second iteration, when it was
-stopped). R41 was still routing when this table was last written.
+stopped; R41: after its third pass's 57th iteration, when it was stopped).

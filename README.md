@@ -27,9 +27,10 @@ the static drop of both rails, LVS and the macro checks at every corner,
 and failed `drc` and `routing` on five corner-to-corner spacing pairs
 between wires that the ECO routed and held ones: the router does not keep
 that rule against held shapes. The hand-off views and the project's own
-final checks pass on the same layout. The ECO stage now routes in passes
-that free the held nets in the way (R41, running at the commit of this
-README; a two-pass version, R40, ended with one short and stopped). `signoff/pending` is empty. The design
+final checks pass on the same layout. Routing passes that free the held
+nets in the way did not close those pairs (R40 ended with one short, R41
+did not converge and was stopped), so the ECO stage as committed still
+leaves them. `signoff/pending` is empty. The design
 counts as signed off only with SIGNOFF PASS from one `make signoff` on a
 clean checkout, which has not been run.
 
@@ -89,9 +90,12 @@ clock, drop and macro checks pass at sign-off on the ECO's layout.
 Open:
 
 - The corner-to-corner spacing of wires routed by the ECO against held
-  wires (R42: 3 DRC markers, 5 routing pairs). The ECO's routing passes
-  (R41) are meant to clear it; R41 was still in its third pass at this
-  commit, and no sign-off run has measured them.
+  wires (R42: 3 DRC markers, 5 routing pairs). Freeing the held nets in
+  the way pass by pass did not converge (R40, R41). Untried: holding the
+  shapes as routing obstructions rather than special wiring, in case the
+  router keeps the corner rule against those; or making the flow before
+  detailed route leave the slew and port-hold margins that would let the
+  ECO get by with threshold-voltage swaps alone.
 - One `make signoff` on a clean checkout ending in SIGNOFF PASS, and
   release 1.0 from it. The run takes about six hours on this machine
   (detailed route alone 3 h 35 min on 8 threads), so it has to start at
@@ -120,10 +124,11 @@ platform. Sign-off is the installed `signoff` command, configured in
 | `make place-report` | slow-corner timing, congestion, supply check and pictures of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route-detail`, `make finish` | the later stages one at a time, each from the result of the one before |
-| `make eco` | timing and design-rule repair on the routed database, as a variant of its own |
+| `make eco` | repair on the routed database with its extraction, as a variant of its own: threshold-voltage swaps, then buffers whose nets are routed with every other net held |
 | `make handoff` | GDS, abstract LEF, slow and fast timing models, netlist, SPEF, SDC, cell-set script and pin lists under `build/handoff` |
 | `make check-views` | pins, outline and cells of the hand-off views against the netlist and pin lists |
-| `make signoff` | every stage from the RTL to GDS, the ECO, the hand-off views and their check, the project's checks of the final layout and the full `signoff run` on the ECO's database |
+| `make views` | `make handoff`, then `make check-views` |
+| `make signoff` | every stage from the RTL to GDS, the ECO, then side by side the hand-off views and their check, the project's checks of the final layout and the full `signoff run` on the ECO's database with `--record` |
 | `make scan-shift` | shifts a pattern through every chain of the stitched database in Verilator |
 | `make checks` | cell set, floorplan and pin order checks |
 
