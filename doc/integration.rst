@@ -16,8 +16,9 @@ pins, directions, size and cells against each other (``make views`` runs
 both). Timing figures here are read from the slow and fast models that
 ``make views`` wrote from the ECO's layout of run R39 (``FINAL_VARIANT=eco3``)
 by ``scripts/lib_summary.py``, and from the log of that run; sign-off figures
-are from run R34. The design is not yet signed off (README), and the views of
-release 1.0 are to be written by its one clean run.
+are from run R42 on the same layout. The design is not yet signed off (the
+overview's state), and the views of release 1.0 are to be written by its
+one clean run.
 
 =============================== ==================================================
 File                            Content
@@ -103,7 +104,7 @@ the sign-off configuration hold 35 VDD bumps (168 points) and 28 VSS bumps
 The block's share of the static drop is limited to 3% of the 0.7 V supply,
 21 mV per rail, from the M9 source points (specification, section 7). The
 drop of the package, the bumps and the top's own grid adds to it. Sign-off
-reads the block's share as below (run R34, with the workload's activity).
+reads the block's share as below (run R42, with the workload's activity).
 
 ===== ========== ================= ==========================================
 Rail  Limit      Drop              Worst point
@@ -112,7 +113,7 @@ VDD   21 mV, 3%  9.3 mV, 1.33%     lane 5 flag SRAM, (251.5, 114.0) um
 VSS   21 mV, 3%  9.4 mV, 1.35%     lane 6 flag SRAM, (275.8, 113.7) um
 ===== ========== ================= ==========================================
 
-The power on the workload is 192.5 mW at TT (R34), with the SRAMs at the
+The power on the workload is 192.5 mW at TT (R42), with the SRAMs at the
 specification's 8 and 2 mW each, which makes the drop an estimate as well.
 
 5. Clocks
@@ -247,8 +248,8 @@ with the shift SDC's budgets. The models leave out the items below.
 - Slew dependence. Setup and hold are single values, and clock to output
   depends on the output load alone.
 - Power data. VDD and VSS appear as plain input pins with no arcs.
-- The block's own slack: setup +6.5 ps at SS and hold +2.4 ps at FF at
-  sign-off after the ECO (R38). Hold inside a block can read several ps
+- The block's own slack: setup +6.5 ps at SS and hold +4.9 ps at FF at
+  sign-off after the ECO (R42). Hold inside a block can read several ps
   worse in flat timing at the top than in the block alone, and these
   margins are small, so the top should time the block flat.
 

@@ -605,7 +605,8 @@ then spent more than seven minutes in the router's 58th iteration (a
 "guides tiles" iteration). It was stopped there, as not converging: each
 pass's rerouted nets meet new held neighbours, so the free list grows
 instead of closing. The rule as committed therefore does not close the
-corner pairs; the stage needs another way (see README, open items).
+corner pairs; the stage needs another way (Uglich-FRX receive deinterleaver,
+the overview's open items).
 
 R42 is the sign-off command on R39's database (``-D final=eco3``), so that
 one layout has the sign-off figures, the hand-off views and the own final
