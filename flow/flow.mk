@@ -186,21 +186,22 @@ scan-shift-final:
 # and writes a variant of its own, which then gets the final report and GDS.
 # Threshold-voltage swaps need no routing; when buffers were added, their
 # nets are routed with every other net held (eco_hold_wires.py). The router
-# does not keep the corner rule against held shapes, and cannot move a held
-# wire, so each further pass frees the held nets that the last one named in
-# a violation or left corner to corner with a routed wire, up to
+# does not keep the corner rule against held shapes, so each pass is checked
+# after the held nets get their wires back, and each violation becomes a
+# blockage for the next pass, in which its new nets are routed again, up to
 # ECO_PASSES; the fill is placed after.
 ECO_VARIANT   ?= eco
 ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/frx_deinterleaver/$(ECO_VARIANT)
 ECO_LOGS      := $(FLOW_BUILD)/logs/asap7/frx_deinterleaver/$(ECO_VARIANT)
 FLOW_REPORTS_ECO := $(FLOW_BUILD)/reports/asap7/frx_deinterleaver/$(ECO_VARIANT)
-# Routing passes of the ECO: each one frees the held nets that the last one
-# named in a violation or left corner to corner with a routed wire
 ECO_PASSES    ?= 4
 ECO_HOLD       = openroad -python -exit $(FLOW_ROOT)/flow/scripts/eco_hold_wires.py
 ECO_ROUTE      = $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
                    ECO_HELD_DB=$(ECO_RESULTS)/6_eco_held.odb ECO_ROUTED_DB=$(ECO_RESULTS)/6_eco_routed.odb \
                    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl
+ECO_CHECK      = $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+                   ECO_RESTORED_DB=$(ECO_RESULTS)/6_eco_restored.odb ECO_CHECK_BOXES=$(ECO_RESULTS)/6_eco_boxes.txt \
+                   RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_check.tcl
 
 .PHONY: eco
 
@@ -210,20 +211,23 @@ eco: $(CELL_SET)/dont_use.txt
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 	set -o pipefail; if [ -f $(ECO_RESULTS)/6_eco_pre.odb ]; then \
-	  : > $(ECO_RESULTS)/6_eco_free.txt; pass=1; \
+	  cp $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_pass.odb; \
+	  : > $(ECO_RESULTS)/6_eco_blocks.txt; pass=1; \
 	  while :; do \
-	    $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_held.odb \
-	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_free.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold$$pass.log || exit 1; \
+	    $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pass.odb $(ECO_RESULTS)/6_eco_held.odb \
+	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_blocks.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold$$pass.log || exit 1; \
 	    $(ECO_ROUTE) RUN_LOG_NAME_STEM=6_eco_route$$pass run || exit 1; \
-	    cp $(FLOW_REPORTS_ECO)/6_eco_drc.rpt $(FLOW_REPORTS_ECO)/6_eco_drc$$pass.rpt; \
-	    status=0; $(ECO_HOLD) free $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_held.txt \
-	      $(FLOW_REPORTS_ECO)/6_eco_drc.rpt $(ECO_RESULTS)/6_eco_free.txt 2>&1 | tee $(ECO_LOGS)/6_eco_free$$pass.log || status=$$?; \
+	    $(ECO_HOLD) restore $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_restored.odb \
+	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_blocks.txt $(ECO_RESULTS)/6_eco_boxes.txt \
+	      2>&1 | tee $(ECO_LOGS)/6_eco_restore$$pass.log || exit 1; \
+	    $(ECO_CHECK) ECO_CHECK_REPORT=$(FLOW_REPORTS_ECO)/6_eco_check$$pass.rpt RUN_LOG_NAME_STEM=6_eco_check$$pass run || exit 1; \
+	    status=0; $(ECO_HOLD) next $(ECO_RESULTS)/6_eco_restored.odb $(FLOW_REPORTS_ECO)/6_eco_check$$pass.rpt \
+	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_blocks.txt $(ECO_RESULTS)/6_eco_pass.odb \
+	      2>&1 | tee $(ECO_LOGS)/6_eco_next$$pass.log || status=$$?; \
 	    [ $$status -eq 0 ] && break; \
 	    [ $$status -eq 3 ] && [ $$pass -lt $(ECO_PASSES) ] || { echo "ECO: routing not clean after pass $$pass"; exit 1; }; \
 	    pass=$$((pass + 1)); \
 	  done; \
-	  $(ECO_HOLD) restore $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_eco_restored.odb \
-	    $(ECO_RESULTS)/6_eco_held.txt 2>&1 | tee $(ECO_LOGS)/6_eco_restore.log && \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_RESTORED_DB=$(ECO_RESULTS)/6_eco_restored.odb \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish run; \
 	fi

@@ -2,42 +2,41 @@
 # eco_hold_wires.py   hold the routed nets of an ECO database for the router
 # ============================================================================
 #
-# The detailed router reroutes every signal net of a routed block, so an ECO
-# that adds a few buffers costs as much as the first detailed route (R32:
-# 42 minutes into its first iteration when it stopped). This script lets the
-# router work on the touched nets alone:
+# The detailed router reroutes every signal net of a routed block (R32
+# stopped 42 minutes into its first iteration), and its incremental mode,
+# which keeps routed nets, grew to 38 GB at a fifth of its first iteration
+# on this block (R43). So every routed net that the ECO did not touch is held as
+# special wiring, which the router keeps and routes around.
 #
-#   hold     every routed signal net that the ECO did not touch and that is
-#            not on the free list becomes special, with its wire's shapes
-#            (patches included) copied into a special wire and its route
-#            guides cleared, so that the router keeps those shapes and
-#            routes only the other nets around them. The wire itself is kept
-#            in a child block that the router does not read, since the
-#            router clears the wires of special nets when it writes back.
-#            The stored access points are cleared too, since the write-back
-#            crashes on them; the router computes them again.
-#   free     after a pass, the held nets that the router's violations name,
-#            and those that face a routed wire corner to corner (a rule that
-#            the router does not keep against held shapes), join the free
-#            list for another pass; exit status 0 when the pass was clean, 3
-#            when nets were added, 1 when violations remain among free nets.
-#   restore  each held net gets its kept wire back, loses its special wire
-#            and mark, and the child block goes.
+# Held shapes do not get the corner rule from the router: after R39's
+# routing the router and its checker reported no violation, and the same
+# wires, restored, gave five Corner_Spacing pairs. So each pass is checked
+# again after the restore, and a violation at a new net becomes a routing
+# blockage for the next pass, in which that net is routed again.
 #
-#   openroad -python eco_hold_wires.py hold ECO.odb HELD.odb HELD.txt [FREE.txt]
-#   openroad -python eco_hold_wires.py free ROUTED.odb HELD.txt DRC.rpt FREE.txt
-#   openroad -python eco_hold_wires.py restore ROUTED.odb OUT.odb HELD.txt
-#
-# HELD.txt gets the held nets, one a line. A net that cannot be held or
-# restored stops the script.
+#   openroad -python eco_hold_wires.py hold ECO.odb HELD.odb HELD.txt BLOCKS.txt
+#   openroad -python eco_hold_wires.py restore ROUTED.odb OUT.odb HELD.txt BLOCKS.txt BOXES.txt
+#   openroad -python eco_hold_wires.py next RESTORED.odb CHECK.rpt HELD.txt BLOCKS.txt NEXT.odb
 import re
 import sys
 import odb
 
-USAGE = ("eco_hold_wires.py hold ECO.odb HELD.odb HELD.txt [FREE.txt]\n"
-         "eco_hold_wires.py free ROUTED.odb HELD.txt DRC.rpt FREE.txt\n"
-         "eco_hold_wires.py restore ROUTED.odb OUT.odb HELD.txt")
+USAGE = ("eco_hold_wires.py hold ECO.odb HELD.odb HELD.txt BLOCKS.txt\n"
+         "eco_hold_wires.py restore ROUTED.odb OUT.odb HELD.txt BLOCKS.txt BOXES.txt\n"
+         "eco_hold_wires.py next RESTORED.odb CHECK.rpt HELD.txt BLOCKS.txt NEXT.odb")
 STORE = "eco_held_wires"
+
+# A blockage covers the gap that a violation marks, grown by this much
+# (um) on each side. The router keeps its minimum spacing (18 nm on M2 and
+# M3) from the blockage, so a new corner ends at least 22.7 nm from the
+# held corner, over the 20 nm corner rule.
+BLOCK_GROWTH = 0.010
+
+# Each new net is checked in its bounding box grown by this much (um). The
+# checker cuts the shapes at the box, which gives false markers near its
+# edge (R44: a corner pair of two held nets 3 nm inside a box), so a marker
+# counts only when it lies half this far inside the box that found it.
+CHECK_MARGIN = 1.0
 
 
 def read_block(path):
@@ -136,7 +135,30 @@ def copy_shapes(net, shapes):
     return len(shapes)
 
 
-def hold(block, out_list, free=frozenset()):
+def read_lines(path):
+    try:
+        return [line.strip() for line in open(path) if line.strip()]
+    except FileNotFoundError:
+        return []
+
+
+def read_blocks(path):
+    blocks = []
+    for line in read_lines(path):
+        fields = line.split()
+        if len(fields) != 5:
+            sys.exit(f"eco_hold_wires: bad blockage line in {path}: {line}")
+        blocks.append((fields[0], tuple(int(value) for value in fields[1:])))
+    return blocks
+
+
+def hold(block, out_list, blocks_file):
+    """Every routed signal net becomes special with a copy of its wire's
+    shapes (patches included) and loses its route guides; the wire itself
+    goes into a child block, since the router clears the wires of special
+    nets when it writes back. The stored access points are cleared, since
+    the write-back crashes on them; the router computes them again. The
+    blockages of earlier passes are added."""
     store = odb.dbBlock_create(block, STORE)
     held = []
     shapes = 0
@@ -144,19 +166,16 @@ def hold(block, out_list, free=frozenset()):
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
         wire = net.getWire()
-        if wire is None or net.getName() in free:
+        if wire is None:
             continue
         found = wire_shapes(net, wire)
         kept = odb.dbWire_create(odb.dbNet_create(store, net.getName()))
         kept.append(wire)
         shapes += copy_shapes(net, found)
-        # The router reads every net's route guides; a held net needs none
         net.clearGuides()
         net.setSpecial()
         held.append(net.getName())
-    # The access points that the first detailed route stored stop the
-    # router's write-back (a crash in updateDbAccessPoints); it computes
-    # them again in any case.
+
     indices = {}
     for inst in block.getInsts():
         for iterm in inst.getITerms():
@@ -169,17 +188,40 @@ def hold(block, out_list, free=frozenset()):
                     for index in indices.get(master.getName(), ()):
                         if index >= 0:
                             mpin.clearPinAccess(index)
+
+    tech = block.getDb().getTech()
+    blocks = read_blocks(blocks_file)
+    for layer_name, box in blocks:
+        layer = tech.findLayer(layer_name)
+        if layer is None:
+            sys.exit(f"eco_hold_wires: no layer {layer_name}")
+        odb.dbObstruction_create(block, layer, *box)
     with open(out_list, "w") as file:
         file.write("\n".join(held) + "\n")
-    print(f"eco_hold_wires: held {len(held)} nets, {shapes} shapes, {len(free)} left free")
+    print(f"eco_hold_wires: held {len(held)} nets, {shapes} shapes, {len(blocks)} blockages")
 
 
-def restore(block, in_list):
+def restore(block, in_list, blocks_file, boxes_file):
+    """Each held net gets its kept wire back and loses its special wire and
+    mark, the child block and the pass's blockages go, and the box of each
+    net routed in the pass is written for the check."""
     store = [child for child in block.getChildren() if child.getName() == STORE]
     if len(store) != 1:
         sys.exit("eco_hold_wires: the block of kept wires is missing")
     store = store[0]
-    names = [line.strip() for line in open(in_list) if line.strip()]
+    names = read_lines(in_list)
+    held = set(names)
+    margin = int(CHECK_MARGIN * block.getDbUnitsPerMicron())
+    boxes = []
+    for net in block.getNets():
+        if net.getName() in held or net.isSpecial() or net.getWire() is None:
+            continue
+        corners = [box for kind, box, what, x, y in wire_shapes(net, net.getWire())]
+        boxes.append((min(box[0] for box in corners) - margin, min(box[1] for box in corners) - margin,
+                      max(box[2] for box in corners) + margin, max(box[3] for box in corners) + margin))
+    if not boxes:
+        sys.exit("eco_hold_wires: no routed net besides the held ones")
+
     for name in names:
         net = block.findNet(name)
         kept = store.findNet(name)
@@ -197,116 +239,107 @@ def restore(block, in_list):
             sys.exit(f"eco_hold_wires: held net {name} restored incompletely")
         net.clearSpecial()
     odb.dbBlock_destroy(store)
-    print(f"eco_hold_wires: restored {len(names)} nets")
+
+    wanted = set(read_blocks(blocks_file))
+    removed = 0
+    for obstruction in list(block.getObstructions()):
+        box = obstruction.getBBox()
+        key = (box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        if key in wanted:
+            odb.dbObstruction_destroy(obstruction)
+            removed += 1
+    if removed != len(wanted):
+        sys.exit(f"eco_hold_wires: {removed} of {len(wanted)} blockages found to remove")
+    with open(boxes_file, "w") as file:
+        file.write("".join(f"{x1} {y1} {x2} {y2}\n" for x1, y1, x2, y2 in boxes))
+    print(f"eco_hold_wires: restored {len(names)} nets, {len(boxes)} nets to check")
 
 
-def corner_close(a, b, reach):
-    """True if two boxes face each other corner to corner (apart in x and in
-    y) with both gaps under reach."""
-    gap_x = max(b[0] - a[2], a[0] - b[2])
-    gap_y = max(b[1] - a[3], a[1] - b[3])
-    return 0 < gap_x < reach and 0 < gap_y < reach
+MARKER = re.compile(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - "
+                    r"\(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)")
 
 
-def neighbours(block, held_list, reach):
-    """Held nets with a shape that faces a routed net's shape corner to
-    corner on the same layer, closer than reach (dbu) in x and in y. The
-    router keeps its spacing rules against held shapes but not the corner
-    rule (R34 and R38: corner-to-corner spacing on M2 and M3 missed between
-    new wires and held ones, at the same places in both), so a second
-    routing pass leaves these nets free as well."""
-    held = set(line.strip() for line in open(held_list) if line.strip())
-    cell = 1000
-    grid = {}
-
-    def cells(box, grow):
-        x1, y1, x2, y2 = box
-        for gx in range((x1 - grow) // cell, (x2 + grow) // cell + 1):
-            for gy in range((y1 - grow) // cell, (y2 + grow) // cell + 1):
-                yield gx, gy
-
-    def layers(kind, what):
-        if kind == "via":
-            return {what.getBottomLayer().getName(), what.getTopLayer().getName()}
-        return {what.getName()}
-
-    routed = 0
-    for net in block.getNets():
-        if net.isSpecial() or net.getName() in held or net.getWire() is None:
+def box_markers(text, scale):
+    """The markers of the joined check report, each with the box whose
+    check found it."""
+    found = []
+    box = None
+    for part in re.split(r"^(box [-0-9 ]+)$", text, flags=re.M):
+        if part.startswith("box "):
+            box = tuple(int(value) for value in part.split()[1:])
             continue
-        routed += 1
-        for kind, box, what, x, y in wire_shapes(net, net.getWire()):
-            for layer in layers(kind, what):
-                for key in cells(box, reach):
-                    grid.setdefault((layer, key), []).append(box)
-    found = set()
-    for net in block.getNets():
-        if not net.isSpecial() or net.getName() not in held:
-            continue
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                box = (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
-                via = sbox.getTechVia() if sbox.isVia() else None
-                names = ({via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                         if via is not None else {sbox.getTechLayer().getName()})
-                close = False
-                for layer in names:
-                    for key in cells(box, 0):
-                        for other in grid.get((layer, key), ()):
-                            if corner_close(box, other, reach):
-                                close = True
-                                break
-                        if close:
-                            break
-                    if close:
-                        break
-                if close:
-                    found.add(net.getName())
-                    break
-            if net.getName() in found:
-                break
-    print(f"eco_hold_wires: {len(found)} held nets corner to corner within {reach} dbu of the {routed} routed nets")
+        markers = MARKER.findall(part)
+        if part.count("violation type") != len(markers):
+            sys.exit("eco_hold_wires: unparsed violations in the check report")
+        if markers and box is None:
+            sys.exit("eco_hold_wires: violations before the first box line")
+        for kind, sources, x1, y1, x2, y2, layer in markers:
+            corners = (float(x1) * scale, float(y1) * scale, float(x2) * scale, float(y2) * scale)
+            found.append((kind, sources, layer, corners, box))
     return found
 
 
-def free_more(block, held_list, report, free_list):
-    """After a routing pass: the held nets named in the router's violations
-    and those corner to corner with a routed net join the free list. Exit
-    status 0: nothing left, the pass is clean; 3: nets were added for
-    another pass; 1: violations remain between free nets alone."""
-    held = set(line.strip() for line in open(held_list) if line.strip())
-    try:
-        free = set(line.strip() for line in open(free_list) if line.strip())
-    except FileNotFoundError:
-        free = set()
-    text = open(report).read()
-    violations = text.count("violation type")
-    named = set(re.findall(r"net:(\S+)", text))
-    added = (named & held) | neighbours(block, held_list, 20)
-    print(f"eco_hold_wires: {violations} router violations, {len(added)} held nets to free")
-    if not added:
-        return 0 if violations == 0 else 1
-    with open(free_list, "w") as file:
-        file.write("\n".join(sorted(free | added)) + "\n")
+def next_pass(block, report, held_list, blocks_file):
+    """Reads the check of the restored database. Each violation at a net
+    of the pass becomes a blockage, and the wires of those nets are taken
+    out for the next pass. A violation between held nets alone is left to
+    sign-off, since their wires are those of the routed base. Exit status
+    0: no violation at a net of the pass; 3: another pass."""
+    held = set(read_lines(held_list))
+    scale = block.getDbUnitsPerMicron()
+    inset = CHECK_MARGIN * scale / 2
+    growth = BLOCK_GROWTH * scale
+    blocks = read_blocks(blocks_file)
+    rerouted = set()
+    counted = set()
+    for kind, sources, layer, marker, box in box_markers(open(report).read(), scale):
+        where = f"{kind} on {layer} at ({marker[0] / scale:.3f}, {marker[1] / scale:.3f}), {sources}"
+        x1, y1, x2, y2 = marker
+        if x1 < box[0] + inset or y1 < box[1] + inset or x2 > box[2] - inset or y2 > box[3] - inset:
+            print(f"eco_hold_wires: near the edge of its box, not counted: {where}")
+            continue
+        free = set(re.findall(r"net:(\S+)", sources)) - held
+        if not free:
+            print(f"eco_hold_wires: between held nets, left to sign-off: {where}")
+            continue
+        if (kind, layer, marker) in counted:
+            continue
+        counted.add((kind, layer, marker))
+        rerouted |= free
+        blocks.append((layer, (round(x1 - growth), round(y1 - growth), round(x2 + growth), round(y2 + growth))))
+        print(f"eco_hold_wires: {where}")
+    if not counted:
+        print("eco_hold_wires: no violation at a net of the pass")
+        return 0
+    for name in sorted(rerouted):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            sys.exit(f"eco_hold_wires: net {name} has no wire to take out")
+        odb.dbWire_destroy(net.getWire())
+    with open(blocks_file, "w") as file:
+        file.write("".join(f"{layer} {x1} {y1} {x2} {y2}\n" for layer, (x1, y1, x2, y2) in blocks))
+    print(f"eco_hold_wires: {len(counted)} violations, {len(rerouted)} nets to route again, "
+          f"{len(blocks)} blockages")
     return 3
 
 
 def main():
-    if sys.argv[1:2] == ["hold"] and len(sys.argv) in (5, 6):
-        step, source, target, names = sys.argv[1:5]
-        free = frozenset()
-        if len(sys.argv) == 6:
-            free = frozenset(line.strip() for line in open(sys.argv[5]) if line.strip())
+    step = sys.argv[1] if len(sys.argv) > 1 else ""
+    if step == "hold" and len(sys.argv) == 6:
+        source, target, names, blocks = sys.argv[2:]
         db, block = read_block(source)
-        hold(block, names, free)
-    elif sys.argv[1:2] == ["free"] and len(sys.argv) == 6:
-        step, source, names, report, output = sys.argv[1:]
+        hold(block, names, blocks)
+    elif step == "restore" and len(sys.argv) == 7:
+        source, target, names, blocks, boxes = sys.argv[2:]
         db, block = read_block(source)
-        sys.exit(free_more(block, names, report, output))
-    elif sys.argv[1:2] == ["restore"] and len(sys.argv) == 5:
-        step, source, target, names = sys.argv[1:]
+        restore(block, names, blocks, boxes)
+    elif step == "next" and len(sys.argv) == 7:
+        source, report, names, blocks, target = sys.argv[2:]
         db, block = read_block(source)
-        restore(block, names)
+        if next_pass(block, report, names, blocks) == 0:
+            sys.exit(0)
+        odb.write_db(db, target)
+        sys.exit(3)
     else:
         sys.exit(USAGE)
     odb.write_db(db, target)

@@ -285,10 +285,10 @@ if { !$touched } {
 # The touched nets are routed in the make rule, alone: the router runs in a
 # copy of this database in which every other routed net is held as special
 # wiring (eco_hold_wires.py and eco_route.tcl), the held nets then get their
-# own wires back, and a last session places the fill and writes 6_1_fill.odb
-# (eco_finish.tcl). Here the database goes out without fill. Leaving the
-# routed nets within 2 um of each changed cell free as well (1,428 nets)
-# gave the router 538 violations to start from instead of 33, and was
-# stopped.
+# own wires back, each pass is checked (eco_check.tcl), and a last session
+# places the fill and writes 6_1_fill.odb (eco_finish.tcl). Here the
+# database goes out without fill. Leaving the routed nets within 2 um of
+# each changed cell free as well (1,428 nets) gave the router 538 violations
+# to start from instead of 33, and was stopped.
 orfs_write_db $::env(RESULTS_DIR)/6_eco_pre.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

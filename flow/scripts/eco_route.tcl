@@ -3,10 +3,9 @@
 # ============================================================================
 
 # Run by the eco rule on the copy in which eco_hold_wires.py has made every
-# untouched routed net special but those on its free list, so the router
-# routes the remaining nets alone and checks them against every held shape.
-# Its report of violations decides, in eco_hold_wires.py free, whether
-# another pass follows.
+# routed net special, so the router routes the remaining nets alone. Its own
+# report is kept, but the pass is judged by eco_check.tcl on the restored
+# wires, since the router does not keep the corner rule against held shapes.
 read_db $::env(ECO_HELD_DB)
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
 detailed_route -output_drc $report -verbose 1
