@@ -16,9 +16,10 @@ pins, directions, size and cells against each other (``make views`` runs
 both). Timing figures here are read from the slow and fast models that
 ``make views`` wrote from the ECO's layout of run R39 (``FINAL_VARIANT=eco3``)
 by ``scripts/lib_summary.py``, and from the log of that run; sign-off figures
-are from run R42 on the same layout. The design is not yet signed off (the
-overview's state), and the views of release 1.0 are to be written by its
-one clean run.
+are from run R42 on the same layout. R45, the ECO stage as committed, has
+R39's cells and differs only in the routes of four nets, and its sign-off
+(R46) passed with R42's slack, drop and power figures. Release 1.0 has not
+been made, and its views are to be written by its one clean run.
 
 =============================== ==================================================
 File                            Content

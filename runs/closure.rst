@@ -628,3 +628,109 @@ R38, since R39's routing equals R37's. ``make sram-offsets`` on R39 reports
 8 of the 16 SRAM clock leads outside 40 to 80 ps at the slow corner and 8
 at the fast one, none at the typical one; by DR9 the criterion is the
 macro paths' slack, which passes.
+
+6.7 R43 to R45: a check after each routing pass
+-----------------------------------------------
+
+R43 tried the router's incremental mode on R39's ECO database as it
+stood, with every untouched net keeping its wire and nothing held. The
+router takes a net that already has a wire as routed and leaves it alone
+in its first three iterations, so only the touched nets would be routed.
+Pin access took 7 minutes 40 seconds and track assignment 33 seconds, but
+the first iteration's memory grew with its progress, to 20.3 GB at 10% and
+38.2 GB at 20%, so it could not have finished on this machine, and it was
+stopped. The held copy stays.
+
+The corner pairs were then traced with the router's own checker
+(``drt::check_drc``) in a 9 x 7 um box around two of them:
+
+============================================================ =======
+Database                                                     Markers
+============================================================ =======
+R39's routed copy, held nets special, as the router wrote it 0
+R39's copy after the restore, and R39's final database       2
+R39's final database, ``_004138_`` alone made special        2
+R39's final database, every net but ``net38803`` held again  2
+R39's routed copy, the 1,048 held nets within 2 um restored  0
+============================================================ =======
+
+So the router misses the rule in its own check, not only while routing,
+and only on the held shapes that it has written back. A fresh held copy
+shows the pairs. The cause was not found further. The ECO's routing is
+now judged on the restored database instead of the router's report: after
+each pass the held nets get their wires back, ``eco_check.tcl`` runs the
+checker in the bounding box of each net routed in the pass, grown by 1 um,
+and ``eco_hold_wires.py next`` turns each violation at such a net into a
+routing blockage (the marker's gap grown by 10 nm on each side, so that
+the router's 18 nm spacing to it keeps a new corner at least 22.7 nm from
+the held one) and takes that net's wire out. The next pass holds every
+routed net, including the ECO's clean ones, adds the blockages, and routes
+the nets taken out; the restore removes the blockages again. On the
+platform's example design the loop found one corner pair that the router
+had reported as clean, and its second pass was clean. The ``next`` step
+was seen failing on a check report with a garbled violation entry, and the
+check on a box file with a bad line.
+
+R44 (``ECO_VARIANT=eco6``) stopped after its first check on a corner pair
+between two held nets 3 nm inside a box edge: the checker cuts shapes at
+the box, so markers near its edge are false. A marker now counts only when
+it lies at least 0.5 um inside the box that found it, and a marker between
+held nets alone is printed and left to sign-off, since those wires are the
+routed base's. R45 (``ECO_VARIANT=eco7``) is the committed rule on R28:
+
+===== ======================== =========== ============ ============
+Pass  Router at its end        Boxes       Counted      Nets again
+===== ======================== =========== ============ ============
+1     0 violations, 49 iter.   51          5            4
+2     1 violation, 46 iter.    4           1            1
+3     0 violations, 4 iter.    1           0            \-
+===== ======================== =========== ============ ============
+
+Pass 1's five counted markers are exactly R42's five corner pairs, the
+fourth of them ``net17772`` against ``net38803`` at (186.930, 47.851) um.
+In pass 2 ``_004945_`` met ``_005362_`` again one M2 track further on, at
+(243.640, 172.962) um, and pass 3 routed it clean. The first check also
+printed 13 further markers, between held nets alone or near a box edge
+(corner pairs, end-of-line keep-outs on M2, M3 and M5, one M3 minimum
+width); sign-off's routing check reported none of them on R39, whose held
+wires are the same. The swaps, buffers and the ECO's own timing reading equal R39's
+(setup +6.5 ps, hold +5.0 ps at FF before routing). The stage took 37
+minutes at 8.2 GB.
+
+6.8 R46: sign-off of R45
+------------------------
+
+R46 is the sign-off command on R45's database (``signoff run
+signoff/frx_deinterleaver.toml -D final=eco7 -j 2``, without ``--record``,
+2 hours 23 minutes, beside the detailed route of a clean checkout's
+layout run, which held most of the memory). It is the first SIGNOFF PASS of the block:
+
+::
+
+    PASS  routing      5 of 5 items passed   rules: 0 violations; opens: 0 of 124347 signal nets open
+    PASS  drc          3 of 3 items passed   ran 258 rules
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed slew/func/SS 0 pins over; worst place17403/A 0.3191 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed port_skew/func/SS/core_clk 0.037839 ns (at most 0.047059)
+    PASS  ir           2 of 2 items passed   drop/VDD 1.3283 %, drop/VSS 1.346 % (at most 3)
+    SIGNOFF PASS frx_deinterleaver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slack figures equal R42's (setup +6.5 ps at SS, hold +5.5 ps SS,
++7.5 ps TT, +4.9 ps FF), as do power (192.5 mW) and the drop, so the four
+rerouted nets moved no worst path. The table compares the two layouts of
+the ECO on R28:
+
+============================== ================ ================
+Check                          R42 (R39)        R46 (R45)
+============================== ================ ================
+Routing rules                  5 corner pairs   0
+DRC deck, sampled windows      3 markers        0
+Setup, SS                      +6.5 ps          +6.5 ps
+Hold, worst corner (FF)        +4.9 ps          +4.9 ps
+Worst slew, SS                 319.1 ps         319.1 ps
+Verdict                        FAIL, 26 passed  PASS, 29 passed
+============================== ================ ================
+
+R46 ran on a build folder that also holds the earlier variants, and R28
+was laid out with the flow of ``6fe26ec`` before the ECO rule of
+``1b1a85f`` existed, so it is not the clean run that the release needs.

@@ -76,6 +76,10 @@ R39   ECO with the cell set        ECO        +6.5       \-        +5.0   \-    
 R40   ECO, two routing passes      ECO, stop  +6.5       \-        +5.0   \-       1     \-         closure
 R41   ECO, up to four passes       ECO, stop  \-         \-        \-     \-       6     \-         closure
 R42   sign-off of R39              signoff    +6.5       0         +4.9   \-       3     \-         closure
+R43   router's incremental mode  ECO, stop  \-         \-        \-     \-       \-    \-         closure
+R44   ECO, check after each pass ECO, stop  +6.5       \-        +5.0   \-       \-    \-         closure
+R45   ECO, blockages from checks ECO        +6.5       \-        +5.0   \-       0     \-         closure
+R46   sign-off of R45              signoff    +6.5       0         +4.9   \-       0     \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -102,3 +106,5 @@ windows. An ECO row gives the ECO session's own reading of setup and hold
 after its repair, before routing, and under DRC the violations that the
 router reported at its end (R35: in its second iteration, when it was
 stopped; R41: after its third pass's 57th iteration, when it was stopped).
+From R45 on, it gives the markers at the ECO's nets that the check after
+its last routing pass counted.

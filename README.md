@@ -13,26 +13,22 @@ ring. The design is flat: hand-written SystemVerilog, 16 SRAM macros
 project's own floorplan, pin, power-grid, scan, clock-tree, repair and ECO
 scripts.
 
-<img src="runs/final_layout_eco.png" alt="Routed layout after the ECO, run R39" width="480">
+<img src="runs/final_layout_eco.png" alt="Routed layout after the ECO, run R45" width="480">
 
-*Routed layout after the ECO (run R39), cells in grey, SRAM macros outlined.*
+*Routed layout after the ECO (run R45), cells in grey, SRAM macros outlined.*
 
-The design is **not signed off**, and release 1.0 has not been made. The
-post-freeze RTL is laid out to GDS (R28) and repaired by the scripted ECO
-stage on its routed database (R39: 20 threshold-voltage swaps and 17
-buffers from the approved cells, their nets routed with every other net
-held). The sign-off command on that layout (R42) passed 26 checks, among
-them setup, hold, slew, capacitance, the clock and port-register checks,
-the static drop of both rails, LVS and the macro checks at every corner,
-and failed `drc` and `routing` on five corner-to-corner spacing pairs
-between wires that the ECO routed and held ones: the router does not keep
-that rule against held shapes. The hand-off views and the project's own
-final checks pass on the same layout. Routing passes that free the held
-nets in the way did not close those pairs (R40 ended with one short, R41
-did not converge and was stopped), so the ECO stage as committed still
-leaves them. `signoff/pending` is empty. The design
-counts as signed off only with SIGNOFF PASS from one `make signoff` on a
-clean checkout, which has not been run.
+The layout after the ECO passes the sign-off command (R46: SIGNOFF PASS, 29
+checks passed), but release 1.0 has not been made, because that layout did
+not come from one `make signoff` on a clean checkout. The post-freeze RTL
+is laid out to GDS (R28) and repaired by the scripted ECO stage on its
+routed database (R45: 20 threshold-voltage swaps and 17 buffers from the
+approved cells). The new cells' nets are routed with every other net held,
+each routing pass is checked again once the held wires are back, and each
+corner-spacing miss that the check finds at a new net becomes a routing
+blockage for a pass that routes that net again (three passes in R45). R46
+passed setup, hold, slew, capacitance, the clock and port-register checks,
+the static drop of both rails, DRC, routing, LVS and the macro checks at
+every corner. `signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -40,39 +36,39 @@ Each target of the specification against the latest measured figure and
 the run that made it (slow corner SS 0.63 V 100 C unless stated; sign-off
 figures with the sign-off command's extraction). R28 was laid out with the
 flow of commit `6fe26ec` (its detailed route with the patch stage of
-`3e11838` and `aa89697`); the sign-off runs R31, R34, R38 and R42 ran on the
-sign-off configuration of `faf00cf` (unchanged since, but for the emptied
-pending list, which R38 and R42 used), and the ECO layouts R33 to R41 were made with the ECO
-scripts of commits `c2f5999` to `e99abf9`, as each record says (R33 still
-ran its routing from inside the ECO session). Bench, coverage and mutant
-figures are from the same sign-off runs. [runs/](runs/runs.rst) has every
-run and [runs/closure.rst](runs/closure.rst) the closure records.
+`3e11838` and `aa89697`). R45 is the ECO stage of commit `1b1a85f` on R28,
+and R46 the sign-off command of the same commit on R45, whose sign-off
+configuration is that of `faf00cf` with the pending list emptied. Bench,
+coverage and mutant figures are from R46 too. The hand-off views and the
+project's final checks were last run on R39, whose cells and timing equal
+R45's. [runs/](runs/runs.rst) has every run and
+[runs/closure.rst](runs/closure.rst) the closure records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | setup +6.5 ps (u_aligner.available[15]); +6.5 ps before the ECO | R42, R31 | met |
-| Hold, every corner and mode | no violation | +5.5 ps SS, +7.5 ps TT, +4.9 ps FF after the ECO; -7.2 ps SS before it | R42, R31 | met |
-| Register ring clock, shift mode | 5 ns; 10 ns | met | R42 | met |
-| Slew and capacitance | Liberty's and the SDC's | 0 pins over, worst 319.1 ps against 320 at SS; 81 pins over before the ECO | R42, R31 | met |
-| Clock tree | sign-off's clock check | port registers 37.8 ps from the mean at SS (limit 47.1), 24.9 ps at FF; clock-pin slew 52.9 ps at TT (limit 60) | R42 | met |
-| Static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.35% (9.4 mV) with the workload's activity (R42; the [map](runs/ir_final_vdd.png) is R34's, with the same figures) | R42 | met |
-| Power on the workload | estimate | 192.5 mW at TT (SRAMs at the specification's 8 and 2 mW) | R42 | estimate |
-| DRC, LVS, routing | no marker, no open or short | LVS passes; DRC (3 markers in the sampled windows) and routing fail on 5 corner-spacing pairs at ECO wires | R42 | open |
-| Equivalence and RTL proof | proved | pass (139 of 69,144 compare points on 20,000 random cycles) | R42 | met |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup +6.5 ps (u_aligner.available[15]); +6.5 ps before the ECO | R46, R31 | met |
+| Hold, every corner and mode | no violation | +5.5 ps SS, +7.5 ps TT, +4.9 ps FF after the ECO; -7.2 ps SS before it | R46, R31 | met |
+| Register ring clock, shift mode | 5 ns; 10 ns | met | R46 | met |
+| Slew and capacitance | Liberty's and the SDC's | 0 pins over, worst 319.1 ps against 320 at SS; 81 pins over before the ECO | R46, R31 | met |
+| Clock tree | sign-off's clock check | port registers 37.8 ps from the mean at SS (limit 47.1), 24.9 ps at FF; clock-pin slew 52.9 ps at TT (limit 60) | R46 | met |
+| Static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.35% (9.4 mV) with the workload's activity (the [map](runs/ir_final_vdd.png) is R34's, with the same figures) | R46 | met |
+| Power on the workload | estimate | 192.5 mW at TT (SRAMs at the specification's 8 and 2 mW) | R46 | estimate |
+| DRC, LVS, routing | no marker, no open or short | 0 DRC markers in the sampled windows, 0 routing violations, 0 opens and shorts, LVS passes; R42 had 5 corner-spacing pairs at ECO wires | R46, R42 | met |
+| Equivalence and RTL proof | proved | pass (139 of 69,144 compare points on 20,000 random cycles) | R46 | met |
 | Throughput | 800 Gb/s | 832.1 Gb/s carried, no loss (4% above nominal offered) | bench `workload` | met in simulation |
 | Read to output, uncontended | 6 cycles | within the pin-level bound of the interface datasheet, section 6.3 (13 edges from the third following block's PCS sample), worst 11, on one-lane groups, a group of eight and two of four | bench `latency` | met in simulation |
 | 500 ns skew between PHYs | absorbed | 782 blocks delivered in step | bench `skew` | met in simulation |
-| Cells | about 50,000 | 98,878 synthesized | R42 | over plan; sizes corrected in the specification, nothing cut |
-| Macros | 16 | 16 | R42 | met |
+| Cells | about 50,000 | 98,878 synthesized | R46 | over plan; sizes corrected in the specification, nothing cut |
+| Macros | 16 | 16 | R46 | met |
 | Banned cells | 0 | 0 after the ECO with the cell set (R39); 15 in R37, whose ECO ran without it | `make check-cells-final` | met on R39 |
 | SLVT | at most 28% of instances | 0% | `make check-cells-final` | met |
 | Starting utilization | 53% | 52.97% of a 345.71 x 216.00 um core (frozen) | `make check-floorplan-final`, R39 | met |
 | Outline | about 1.6:1, long side south | 1.601, die 352.188 x 222.480 um | R39 | met |
 | Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final`, R39 | met |
-| SRAM macro paths | setup and hold at SS and FF | pass | R42 | met |
+| SRAM macro paths | setup and hold at SS and FF | pass | R46 | met |
 | Four-state reset check (Icarus) | no unknown control output | passes | `make xprop` | met |
-| Coverage | 90% lines and branches | passes the command's bars | R42 | met |
-| Mutants | the command's bars | passes; 4 survivors, each answered in the mutant record | R42 | met |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R46 | met |
+| Mutants | the command's bars | 93.3%, control 90.0%; 4 survivors, each answered in the mutant record | R46 | met |
 | Scan | full scan, 31 + 1 chains | every chain shifts on the ECO's layout | `make scan-shift-final`, R39 | met |
 
 ## What is closed and what is open
@@ -83,23 +79,22 @@ model, the RTL with its post-freeze fixes, the self-checking testbench
 (twelve runs, and the parity test with its own SRAM model), the four-state
 Icarus check, coverage and mutants at the sign-off command's bars, the cell
 set and its check, constraints for `func` and `shift`, the power grid, the
-flow to GDS with the closure settings, the ECO stage, the hand-off views and
-their check (`make views`), and the integration notes. Timing, electrical,
-clock, drop and macro checks pass at sign-off on the ECO's layout.
+flow to GDS with the closure settings, the ECO stage with its checked
+routing passes, the hand-off views and their check (`make views`), and the
+integration notes. Every check of the sign-off command passes on the ECO's
+layout of R28 (R46).
 
 Open:
 
-- The corner-to-corner spacing of wires routed by the ECO against held
-  wires (R42: 3 DRC markers, 5 routing pairs). Freeing the held nets in
-  the way pass by pass did not converge (R40, R41). Untried: holding the
-  shapes as routing obstructions rather than special wiring, in case the
-  router keeps the corner rule against those; or making the flow before
-  detailed route leave the slew and port-hold margins that would let the
-  ECO get by with threshold-voltage swaps alone.
 - One `make signoff` on a clean checkout ending in SIGNOFF PASS, and
-  release 1.0 from it. The run takes about six hours on this machine
-  (detailed route alone 3 h 35 min on 8 threads), so it has to start at
-  the beginning of a working session.
+  release 1.0 from it. The run takes about six and a half hours on this
+  machine (detailed route alone 3 h 35 min on 8 threads, the ECO 37
+  minutes), so it has to start at the beginning of a working session.
+- The router does not keep the corner-to-corner rule against the held
+  wires of the ECO's routing, in its routing or in its own check of them
+  (R39 to R43). The check after each pass finds those misses, at the cost
+  of further passes (R45 needed three). A new net whose only route passes
+  a blockage near its own pin would stop the stage.
 - Detailed route peaks at 46.2 GB of the machine's 48 GB on 8 threads
   (R28). The thread count is pinned, but a machine without swap has little
   room to spare.
@@ -124,7 +119,7 @@ platform. Sign-off is the installed `signoff` command, configured in
 | `make place-report` | slow-corner timing, congestion, supply check and pictures of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route-detail`, `make finish` | the later stages one at a time, each from the result of the one before |
-| `make eco` | repair on the routed database with its extraction, as a variant of its own: threshold-voltage swaps, then buffers whose nets are routed with every other net held |
+| `make eco` | repair on the routed database with its extraction, as a variant of its own: threshold-voltage swaps, then buffers whose nets are routed with every other net held, each routing pass checked once the held wires are back |
 | `make handoff` | GDS, abstract LEF, slow and fast timing models, netlist, SPEF, SDC, cell-set script and pin lists under `build/handoff` |
 | `make check-views` | pins, outline and cells of the hand-off views against the netlist and pin lists |
 | `make views` | `make handoff`, then `make check-views` |
