@@ -734,3 +734,24 @@ Verdict                        FAIL, 26 passed  PASS, 29 passed
 R46 ran on a build folder that also holds the earlier variants, and R28
 was laid out with the flow of ``6fe26ec`` before the ECO rule of
 ``1b1a85f`` existed, so it is not the clean run that the release needs.
+
+7. R47 onwards: the release run
+===============================
+
+7.1 R47: the layout from a clean checkout
+-----------------------------------------
+
+R47 is ``make layout`` in a fresh clone of ``fee4fb4`` whose ``build/``
+was an empty folder, started at the beginning of the session (5 hours 11
+minutes, detailed route 3 hours 35 minutes on 8 threads at 41.9 GB). It
+reproduces R28 exactly: the global placement's database hash, the tree
+stage's figures, every detailed-route iteration's count of violations
+(45,972, 8,937, 7,170, 351, 16, 7, 7, 0) and the final netlist and DEF
+are those of R28. Only the GDS files differ, in their header.
+
+The commits after ``fee4fb4`` change the ECO stage, its make rule and the
+documents, and no input of a stage before the ECO (``git diff --stat
+fee4fb4..b27060c``: ``flow/flow.mk`` only in its ECO rule). So the release
+run is ``make signoff`` in R47's checkout once fast-forwarded to the
+release commit, in which make redid no stage before the ECO (``make -q``
+on the flow's stages up to detailed route).

@@ -80,6 +80,8 @@ R43   router's incremental mode  ECO, stop  \-         \-        \-     \-      
 R44   ECO, check after each pass ECO, stop  +6.5       \-        +5.0   \-       \-    \-         closure
 R45   ECO, blockages from checks ECO        +6.5       \-        +5.0   \-       0     \-         closure
 R46   sign-off of R45              signoff    +6.5       0         +4.9   \-       0     \-         closure
+R47   clean checkout, fee4fb4      route      +6.5       0         +1.8   \-       0     \-         closure
+R48   clean checkout, b27060c      placement  \-         \-        \-     0        \-    \-         this table
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed
@@ -99,6 +101,10 @@ checks and the flow to placement side by side, beside R23's global route.
 R30 repeats it on a clean clone of 6fe26ec, with the tree-stage changes of
 R28 (which the CI steps do not reach): all eleven steps passed in 27
 minutes, beside R28's global route on 8 threads.
+R48 repeats it on a clean clone of b27060c, the ECO stage with its checked
+routing passes (which the CI steps do not reach either), with an empty
+home folder: all eleven steps passed in 21 minutes, beside the last
+iterations of R47's detailed route.
 
 From R31 on, a sign-off row gives the sign-off command's figures, with hold
 at the worst corner and under DRC the deck's markers in its sampled
