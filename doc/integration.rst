@@ -13,13 +13,13 @@ Uglich-FRX receive deinterleaver: integration notes
 eight times on the chip, once per port pair. ``make handoff`` writes the views
 below from the ECO's final database, and ``make check-views`` checks their
 pins, directions, size and cells against each other (``make views`` runs
-both). Timing figures here are read from the slow and fast models that
-``make views`` wrote from the ECO's layout of run R39 (``FINAL_VARIANT=eco3``)
-by ``scripts/lib_summary.py``, and from the log of that run; sign-off figures
-are from run R42 on the same layout. R45, the ECO stage as committed, has
-R39's cells and differs only in the routes of four nets, and its sign-off
-(R46) passed with R42's slack, drop and power figures. Release 1.0 has not
-been made, and its views are to be written by its one clean run.
+both). The views of release 1.0 are those that ``make signoff`` wrote in
+its release run R49. Timing figures here are read from the slow and fast
+models by ``scripts/lib_summary.py``. They were first taken from the views
+of run R39 (``FINAL_VARIANT=eco3``), and the script prints the same figures
+for R49's models, whose layout differs from R39's only in the routes of four
+nets. Sign-off figures are from R49 and equal those of R42 on R39, but for
+R42's corner-spacing misses.
 
 =============================== ==================================================
 File                            Content
@@ -105,7 +105,7 @@ the sign-off configuration hold 35 VDD bumps (168 points) and 28 VSS bumps
 The block's share of the static drop is limited to 3% of the 0.7 V supply,
 21 mV per rail, from the M9 source points (specification, section 7). The
 drop of the package, the bumps and the top's own grid adds to it. Sign-off
-reads the block's share as below (run R42, with the workload's activity).
+reads the block's share as below (run R49, with the workload's activity).
 
 ===== ========== ================= ==========================================
 Rail  Limit      Drop              Worst point
@@ -114,7 +114,7 @@ VDD   21 mV, 3%  9.3 mV, 1.33%     lane 5 flag SRAM, (251.5, 114.0) um
 VSS   21 mV, 3%  9.4 mV, 1.35%     lane 6 flag SRAM, (275.8, 113.7) um
 ===== ========== ================= ==========================================
 
-The power on the workload is 192.5 mW at TT (R42), with the SRAMs at the
+The power on the workload is 192.5 mW at TT (R49), with the SRAMs at the
 specification's 8 and 2 mW each, which makes the drop an estimate as well.
 
 5. Clocks
@@ -222,7 +222,7 @@ In shift mode both clocks come from the tester at 100 MHz, and a load takes
 about 6.9 us. ``scan_en`` is a static pin. Both SDCs fix it by case analysis,
 so no arc of the models times it. It must settle before the first shift edge
 and before the capture edge. Its delay across the block is not yet measured.
-Every chain shifts on the ECO's layout of R39 (``make scan-shift-final``).
+Every chain shifts on the ECO's layout of R49 (``make scan-shift-final``).
 
 9. Register ring
 ================
@@ -250,7 +250,7 @@ with the shift SDC's budgets. The models leave out the items below.
   depends on the output load alone.
 - Power data. VDD and VSS appear as plain input pins with no arcs.
 - The block's own slack: setup +6.5 ps at SS and hold +4.9 ps at FF at
-  sign-off after the ECO (R42). Hold inside a block can read several ps
+  sign-off after the ECO (R49). Hold inside a block can read several ps
   worse in flat timing at the top than in the block alone, and these
   margins are small, so the top should time the block flat.
 

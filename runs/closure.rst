@@ -755,3 +755,37 @@ fee4fb4..b27060c``: ``flow/flow.mk`` only in its ECO rule). So the release
 run is ``make signoff`` in R47's checkout once fast-forwarded to the
 release commit, in which make redid no stage before the ECO (``make -q``
 on the flow's stages up to detailed route).
+
+7.2 R49: make signoff at the release commit
+-------------------------------------------
+
+R49 is ``make signoff`` in R47's checkout, fast-forwarded to ``b27060c``
+(1 hour 23 minutes). The ECO stage repeated R45 pass for pass (the same
+five corner pairs in pass 1, ``_004945_`` in pass 2, a clean pass 3), and
+its netlist and DEF equal R45's. The views and their check, the project's
+final checks and the sign-off command then ran side by side:
+
+::
+
+    VIEWS PASS
+    CELLS PASS (SLVT 0.00 %)
+    PASS  pin order of 2418 listed pins against 6_final.odb
+    PASS  floorplan of .../eco/6_final.odb
+    scan_shift_sim: PASS
+    XPROP PASS: 424 core cycles and 78 ring cycles checked
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS frx_deinterleaver: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal R46's (setup +6.5 ps at SS, hold +4.9 ps at FF, 0 slew
+pins over, drop 1.35%, 192.5 mW, 0 routing violations, 0 DRC markers), and
+the recorded ``runs/signoff.csv`` did not change. ``make sram-offsets``
+reported 8 of the 16 SRAM clock leads outside 40 to 80 ps at the slow
+corner, as on R39; by DR9 only the macro paths' slack is judged, and it
+passes.
+
+The clone had no sibling folder with the locked limits, so the lock was
+not compared in R49. R50 is ``signoff run --only lock`` in the same
+checkout once that folder was linked beside it: ``PASS lock 2 of 2 items
+passed``. R49 did not use the command's ``--release`` option, and no run
+with it was made.

@@ -76,12 +76,14 @@ R39   ECO with the cell set        ECO        +6.5       \-        +5.0   \-    
 R40   ECO, two routing passes      ECO, stop  +6.5       \-        +5.0   \-       1     \-         closure
 R41   ECO, up to four passes       ECO, stop  \-         \-        \-     \-       6     \-         closure
 R42   sign-off of R39              signoff    +6.5       0         +4.9   \-       3     \-         closure
-R43   router's incremental mode  ECO, stop  \-         \-        \-     \-       \-    \-         closure
-R44   ECO, check after each pass ECO, stop  +6.5       \-        +5.0   \-       \-    \-         closure
-R45   ECO, blockages from checks ECO        +6.5       \-        +5.0   \-       0     \-         closure
+R43   router's incremental mode    ECO, stop  \-         \-        \-     \-       \-    \-         closure
+R44   ECO, check after each pass   ECO, stop  +6.5       \-        +5.0   \-       \-    \-         closure
+R45   ECO, blockages from checks   ECO        +6.5       \-        +5.0   \-       0     \-         closure
 R46   sign-off of R45              signoff    +6.5       0         +4.9   \-       0     \-         closure
 R47   clean checkout, fee4fb4      route      +6.5       0         +1.8   \-       0     \-         closure
 R48   clean checkout, b27060c      placement  \-         \-        \-     0        \-    \-         this table
+R49   release run, make signoff    signoff    +6.5       0         +4.9   \-       0     \-         closure
+R50   lock check, release checkout signoff    \-         \-        \-     \-       \-    \-         closure
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed

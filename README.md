@@ -15,61 +15,63 @@ scripts.
 
 <img src="runs/final_layout_eco.png" alt="Routed layout after the ECO, run R45" width="480">
 
-*Routed layout after the ECO (run R45), cells in grey, SRAM macros outlined.*
+*Routed layout after the ECO (run R45, equal to the release run's), cells in grey, SRAM macros outlined.*
 
-The layout after the ECO passes the sign-off command (R46: SIGNOFF PASS, 29
-checks passed), but release 1.0 has not been made, because that layout did
-not come from one `make signoff` on a clean checkout. The post-freeze RTL
-is laid out to GDS (R28) and repaired by the scripted ECO stage on its
-routed database (R45: 20 threshold-voltage swaps and 17 buffers from the
-approved cells). The new cells' nets are routed with every other net held,
-each routing pass is checked again once the held wires are back, and each
+Release 1.0 is commit `b27060c`, signed off by its release run R49 (SIGNOFF
+PASS, 27 checks passed). [doc/release.rst](doc/release.rst) gives the run,
+its results and the open items. The release run was made in two steps on
+one fresh checkout with an empty `build/`: `make layout` at `fee4fb4`
+(R47, 5 h 11 min), then `make signoff` at `b27060c` (R49, 1 h 23 min),
+between which only the ECO stage and the documents changed. In R49 the
+lock was not compared, as the clone had no sibling folder with the locked
+limits. R50 compared it in the same checkout, and it passed.
+
+The post-freeze RTL is laid out to GDS and repaired by the scripted ECO
+stage on its routed database: 20 threshold-voltage swaps and 17 buffers
+from the approved cells, whose nets are routed with every other net held.
+Each routing pass is checked again once the held wires are back, and each
 corner-spacing miss that the check finds at a new net becomes a routing
-blockage for a pass that routes that net again (three passes in R45). R46
-passed setup, hold, slew, capacitance, the clock and port-register checks,
-the static drop of both rails, DRC, routing, LVS and the macro checks at
-every corner. `signoff/pending` is empty.
+blockage for a pass that routes that net again (three passes). Setup,
+hold, slew, capacitance, the clock and port-register checks, the static
+drop of both rails, DRC, routing, LVS and the macro checks pass at every
+corner, as do the hand-off views' check and the project's final checks.
+`signoff/pending` is empty.
 
 ## Targets and measured results
 
-Each target of the specification against the latest measured figure and
-the run that made it (slow corner SS 0.63 V 100 C unless stated; sign-off
-figures with the sign-off command's extraction). R28 was laid out with the
-flow of commit `6fe26ec` (its detailed route with the patch stage of
-`3e11838` and `aa89697`). R45 is the ECO stage of commit `1b1a85f` on R28,
-and R46 the sign-off command of the same commit on R45, whose sign-off
-configuration is that of `faf00cf` with the pending list emptied. Bench,
-coverage and mutant figures are from R46 too. The hand-off views and the
-project's final checks were last run on R39, whose cells and timing equal
-R45's. [runs/](runs/runs.rst) has every run and
-[runs/closure.rst](runs/closure.rst) the closure records.
+Each target of the specification against the release run's figure (slow
+corner SS 0.63 V 100 C unless stated; sign-off figures with the sign-off
+command's extraction), from R49 on commit `b27060c` unless another run is
+named. R46 (on R45, the same layout) has the same figures.
+[runs/](runs/runs.rst) has every run and [runs/closure.rst](runs/closure.rst)
+the closure records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941.176 ps | setup +6.5 ps (u_aligner.available[15]); +6.5 ps before the ECO | R46, R31 | met |
-| Hold, every corner and mode | no violation | +5.5 ps SS, +7.5 ps TT, +4.9 ps FF after the ECO; -7.2 ps SS before it | R46, R31 | met |
-| Register ring clock, shift mode | 5 ns; 10 ns | met | R46 | met |
-| Slew and capacitance | Liberty's and the SDC's | 0 pins over, worst 319.1 ps against 320 at SS; 81 pins over before the ECO | R46, R31 | met |
-| Clock tree | sign-off's clock check | port registers 37.8 ps from the mean at SS (limit 47.1), 24.9 ps at FF; clock-pin slew 52.9 ps at TT (limit 60) | R46 | met |
-| Static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.35% (9.4 mV) with the workload's activity (the [map](runs/ir_final_vdd.png) is R34's, with the same figures) | R46 | met |
-| Power on the workload | estimate | 192.5 mW at TT (SRAMs at the specification's 8 and 2 mW) | R46 | estimate |
-| DRC, LVS, routing | no marker, no open or short | 0 DRC markers in the sampled windows, 0 routing violations, 0 opens and shorts, LVS passes; R42 had 5 corner-spacing pairs at ECO wires | R46, R42 | met |
-| Equivalence and RTL proof | proved | pass (139 of 69,144 compare points on 20,000 random cycles) | R46 | met |
+| Core clock, SS 0.63 V 100 C | 941.176 ps | setup +6.5 ps (u_aligner.available[15]); +6.5 ps before the ECO | R49, R31 | met |
+| Hold, every corner and mode | no violation | +5.5 ps SS, +7.5 ps TT, +4.9 ps FF after the ECO; -7.2 ps SS before it | R49, R31 | met |
+| Register ring clock, shift mode | 5 ns; 10 ns | met | R49 | met |
+| Slew and capacitance | Liberty's and the SDC's | 0 pins over, worst 319.1 ps against 320 at SS; 81 pins over before the ECO | R49, R31 | met |
+| Clock tree | sign-off's clock check | port registers 37.8 ps from the mean at SS (limit 47.1), 24.9 ps at FF; clock-pin slew 52.9 ps at TT (limit 60) | R49 | met |
+| Static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.35% (9.4 mV) with the workload's activity (the [map](runs/ir_final_vdd.png) is R34's, with the same figures) | R49 | met |
+| Power on the workload | estimate | 192.5 mW at TT (SRAMs at the specification's 8 and 2 mW) | R49 | estimate |
+| DRC, LVS, routing | no marker, no open or short | 0 DRC markers in the sampled windows, 0 routing violations, 0 opens and shorts, LVS passes; R42 had 5 corner-spacing pairs at ECO wires | R49, R42 | met |
+| Equivalence and RTL proof | proved | pass (139 of 69,144 compare points on 20,000 random cycles) | R49 | met |
 | Throughput | 800 Gb/s | 832.1 Gb/s carried, no loss (4% above nominal offered) | bench `workload` | met in simulation |
 | Read to output, uncontended | 6 cycles | within the pin-level bound of the interface datasheet, section 6.3 (13 edges from the third following block's PCS sample), worst 11, on one-lane groups, a group of eight and two of four | bench `latency` | met in simulation |
 | 500 ns skew between PHYs | absorbed | 782 blocks delivered in step | bench `skew` | met in simulation |
-| Cells | about 50,000 | 98,878 synthesized | R46 | over plan; sizes corrected in the specification, nothing cut |
-| Macros | 16 | 16 | R46 | met |
-| Banned cells | 0 | 0 after the ECO with the cell set (R39); 15 in R37, whose ECO ran without it | `make check-cells-final` | met on R39 |
-| SLVT | at most 28% of instances | 0% | `make check-cells-final` | met |
-| Starting utilization | 53% | 52.97% of a 345.71 x 216.00 um core (frozen) | `make check-floorplan-final`, R39 | met |
-| Outline | about 1.6:1, long side south | 1.601, die 352.188 x 222.480 um | R39 | met |
-| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final`, R39 | met |
-| SRAM macro paths | setup and hold at SS and FF | pass | R46 | met |
-| Four-state reset check (Icarus) | no unknown control output | passes | `make xprop` | met |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R46 | met |
-| Mutants | the command's bars | 93.3%, control 90.0%; 4 survivors, each answered in the mutant record | R46 | met |
-| Scan | full scan, 31 + 1 chains | every chain shifts on the ECO's layout | `make scan-shift-final`, R39 | met |
+| Cells | about 50,000 | 98,878 synthesized | R49 | over plan; sizes corrected in the specification, nothing cut |
+| Macros | 16 | 16 | R49 | met |
+| Banned cells | 0 | 0; 15 in R37, whose ECO ran without the cell set | `make check-cells-final`, R49 | met |
+| SLVT | at most 28% of instances | 0% | `make check-cells-final`, R49 | met |
+| Starting utilization | 53% | 52.97% of a 345.71 x 216.00 um core (frozen) | `make check-floorplan-final`, R49 | met |
+| Outline | about 1.6:1, long side south | 1.601, die 352.188 x 222.480 um | R49 | met |
+| Pin order, south M5/M7, west ring and scan | as the pin lists | 2,418 of 2,418 pins | `make check-pins-final`, R49 | met |
+| SRAM macro paths | setup and hold at SS and FF | pass | R49 | met |
+| Four-state reset check (Icarus) | no unknown control output | passes | `make xprop`, R49 | met |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R49 | met |
+| Mutants | the command's bars | 93.3%, control 90.0%; 4 survivors, each answered in the mutant record | R49 | met |
+| Scan | full scan, 31 + 1 chains | every chain shifts on the ECO's layout | `make scan-shift-final`, R49 | met |
 
 ## What is closed and what is open
 
@@ -80,24 +82,23 @@ model, the RTL with its post-freeze fixes, the self-checking testbench
 Icarus check, coverage and mutants at the sign-off command's bars, the cell
 set and its check, constraints for `func` and `shift`, the power grid, the
 flow to GDS with the closure settings, the ECO stage with its checked
-routing passes, the hand-off views and their check (`make views`), and the
-integration notes. Every check of the sign-off command passes on the ECO's
-layout of R28 (R46).
+routing passes, the hand-off views and their check, the integration notes,
+and release 1.0 with every check of the sign-off command passing (R49).
 
 Open:
 
-- One `make signoff` on a clean checkout ending in SIGNOFF PASS, and
-  release 1.0 from it. The run takes about six and a half hours on this
-  machine (detailed route alone 3 h 35 min on 8 threads, the ECO 37
-  minutes), so it has to start at the beginning of a working session.
+- The release run is two steps on one checkout rather than one `make
+  signoff` from an empty folder (which takes about 6 h 35 min here), and
+  it did not use the sign-off command's `--release` option.
 - The router does not keep the corner-to-corner rule against the held
   wires of the ECO's routing, in its routing or in its own check of them
   (R39 to R43). The check after each pass finds those misses, at the cost
-  of further passes (R45 needed three). A new net whose only route passes
-  a blockage near its own pin would stop the stage.
-- Detailed route peaks at 46.2 GB of the machine's 48 GB on 8 threads
-  (R28). The thread count is pinned, but a machine without swap has little
-  room to spare.
+  of further passes (three in R45 and R49). A new net whose only route
+  crosses a blockage near its own pin would stop the stage.
+- Detailed route peaks at 42 to 46 GB of the machine's 48 GB on 8 threads
+  (R47, R28). The thread count is pinned, but a machine without swap has
+  little room to spare.
+- The worst slew at the slow corner is 319.1 ps against the 320 ps limit.
 - The cell count is about twice the planned 50,000; the specification,
   section 10, gives the measured sizes.
 
@@ -135,7 +136,7 @@ platform. Sign-off is the installed `signoff` command, configured in
 | `tb/` | the top-level testbench |
 | `tests/` | model tests, the Icarus bench and its cell models, the scan shift bench, test cases |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
-| `doc/` | specification, interface datasheet, review table, integration notes |
+| `doc/` | specification, interface datasheet, review table, integration notes, release notes |
 | `flow/` | ORFS configuration, hooks and constraints |
 | `pins/` | the PCS, client and west-edge pin lists (generated by `scripts/make_pin_lists.py`) |
 | `scripts/` | cell set, cell, floorplan and pin checks, scan shift and Icarus runners |
