@@ -773,7 +773,7 @@ final checks and the sign-off command then ran side by side:
     PASS  floorplan of .../eco/6_final.odb
     scan_shift_sim: PASS
     XPROP PASS: 424 core cycles and 78 ring cycles checked
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no folder of locked limits beside the clone, so nothing was compared)
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS frx_deinterleaver: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
