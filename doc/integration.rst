@@ -281,17 +281,23 @@ after their reset rises. Requests for core registers are refused up to the
 first ``ring_clk`` edge after ``core_rst_n`` rises and carried out from the
 fourth. ``RING_STATUS.core_ready`` shows when the core is out of reset.
 
+Until ``core_clk`` has run with ``core_rst_n`` low for at least the minimum
+length, no request may be sent to this node. Before then a request may be
+refused or left without a reply, and ``RING_STATUS.core_ready`` may read 1.
+Words for other nodes are passed on in any state.
+
 9. Scan
 =======
 
 Every flip-flop is a scan flip-flop, stitched into the 32 chains below
 (specification, section 5.5). Chains never mix the two clocks, because lockup
-latches are banned.
+latches are banned. The lengths are those of release 1.0's final database.
 
 ========== ========== ================================ ============================
 Chains     Clock      Flip-flops                       Ports
 ========== ========== ================================ ============================
-0 to 30    core_clk   691 or 692 each, 21,424 in all   scan_in[n], scan_out[n]
+0 to 30    core_clk   693 in 21 chains and 692 in 10,  scan_in[n], scan_out[n]
+                      21,473 in all
 31         ring_clk   222                              scan_in[31], scan_out[31]
 ========== ========== ================================ ============================
 

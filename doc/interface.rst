@@ -200,9 +200,10 @@ own choice and are given below.
 
 A lane in frame lock gains multiframe lock when two consecutive frames with
 matching CRCs carry OMF 0 and then 1. The second of them is frame 0, and the
-frame count runs from it. Its own multiframe start is not marked, because its
-data blocks have already passed when its CRC is known. The first marked
-multiframe start is the next frame 0, 32 frames later.
+frame count runs from it. Both frames of the pair are received in frame lock,
+and the candidate frame before frame lock does not count. Its own multiframe
+start is not marked, because its data blocks have already passed when its CRC is
+known. The first marked multiframe start is the next frame 0, 32 frames later.
 
 In multiframe lock the starts are marked from the frame count, at every
 expected frame start where the count returns to 0, whether or not that
@@ -211,12 +212,14 @@ the value expected from the count loses multiframe lock when its CRC result is
 known, and the lane gains lock again as above. Loss of frame lock also loses
 multiframe lock. C is still taken from position 0 without waiting for the CRC.
 
-A single corrupted overhead block therefore never moves the multiframe start
-of a lane in lock. If its error leaves the type and O code of a position-0
-block intact, its CRC fails, ``LANE_STATUS.crc_error`` is set and nothing else
+A single corrupted overhead block therefore never moves the multiframe start of
+a lane in lock. If its error leaves the type and O code of a position-0 block
+intact, its CRC fails, ``LANE_STATUS.crc_error`` is set and nothing else
 changes. If it breaks them, the frame start counts as missed, the count still
 steps and the mark is still placed. While a lane is gaining multiframe lock, a
-frame whose CRC fails delays the lock by one multiframe.
+frame whose CRC fails delays the lock by one multiframe. A frame whose
+position-0 block is missed is not CRC-checked, so ``crc_error`` is not set and
+the frame does not count for multiframe lock.
 
 4.5 Fields and errors
 ---------------------
@@ -246,16 +249,18 @@ Lanes with ``member = 0`` are locked and reported but their data is discarded.
 
 A group starts when all of the following hold for every configured member: the
 lane is in multiframe lock, the group numbers read by the members are equal, the
-instance numbers read by the members are distinct, and each member has seen a
-multiframe start since the group last stopped. Until then the group emits
-nothing and its blocks are discarded. A group whose members disagree on the
-group number or repeat an instance number shows ``GROUP_STATUS.mismatch`` and
-does not start. Only members that are in multiframe lock are compared, because
-the fields of an unlocked lane still hold their reset values.
+instance numbers read by the members are distinct, and each member holds a
+multiframe start point (section 5.4). Until then the group emits nothing and its
+blocks are discarded. A group whose members disagree on the group number or
+repeat an instance number shows ``GROUP_STATUS.mismatch`` and does not start.
+Only members that are in multiframe lock are compared, because the fields of an
+unlocked lane still hold their reset values.
 
-When the last member sees its multiframe start, every member's most recent
-multiframe start is taken as the common one. Each member then delivers its
-stream from the first data block after that multiframe start.
+A member sees its multiframe start when the buffer entry that holds the first
+data block after it is written (stage W2). When the last member sees its
+multiframe start, every member's most recent multiframe start is taken as the
+common one. Each member then delivers its stream from the first data block after
+that multiframe start.
 
 5.3 Stop and restart
 --------------------
@@ -263,12 +268,17 @@ stream from the first data block after that multiframe start.
 A started group stops when any member loses frame or multiframe lock, when any
 member's buffer would exceed 248 unread entries of four blocks (section 5.4), or
 when a ``LANE_CONFIG`` write changes its configured members (section 7.4). On a
-stop, every member's buffered
-and staged blocks are discarded, ``GROUP_STATUS.restart`` is set for that group,
-and the group starts again as in section 5.2, at a multiframe start that every
-member sees after the stop. Blocks already past the crossbar when the group
-stops are still delivered. A member whose buffer overflowed also shows
-``LANE_STATUS.overflow``, and one that lost lock ``LANE_STATUS.lock_lost``.
+stop, the lanes that were delivering in the group lose their buffered and staged
+blocks and their start points, and a lane that joins with a write keeps its own.
+``GROUP_STATUS.restart`` is set for that group, and the group starts again as in
+section 5.2. Blocks already past the crossbar when the group stops are still
+delivered, at most the group's columns of three output cycles. A member whose
+buffer overflowed also shows ``LANE_STATUS.overflow``, and one that lost lock
+``LANE_STATUS.lock_lost``.
+
+A change of a member's group or instance number while its group is started
+shows ``GROUP_STATUS.mismatch`` and does not stop the group. The member order
+stays that of the start.
 
 5.4 Skew and buffering
 ----------------------
@@ -281,9 +291,11 @@ plus the blocks held back by ``client_ready`` must fit in 248 entries. A skew of
 start point expires once more than 248 entries have been written after it. If it
 expires while every member of its group has marked a multiframe start since it
 gained multiframe lock, the members agree on their fields and another member
-holds a start point, the skew is beyond the buffer: that member shows ``overflow`` and the group waits for the next
-multiframe start. A start point that expires while a member is still locking
-(for example while the other PHY is down) sets nothing.
+holds a start point, the skew is beyond the buffer: that member shows
+``overflow`` and the group waits for the next multiframe start. A start point
+that expires while a member is still locking (for example while the other PHY is
+down) sets nothing. For two core cycles after a stop, the start points that it
+clears still count as held for this rule.
 
 6. Client output
 ================
@@ -294,8 +306,10 @@ multiframe start. A start point that expires while a member is still locking
 The output carries up to 16 blocks a cycle. Position ``p`` is valid when
 ``client_valid[p]`` is 1. A cycle's positions transfer together when
 ``client_ready`` is sampled high at the same rising edge. While ``client_ready``
-is low, every output holds its value. Valid positions are packed from position 0
-upward with no gap, and every field of an invalid position is 0.
+is low, an output that shows a valid position holds every output, and an empty
+output (``client_valid`` 0) may take new blocks at any edge. Valid positions are
+packed from position 0 upward with no gap, and every field of an invalid
+position is 0.
 
 In each cycle a started group emits 0, 1 or 2 columns. A column is one block
 from every member of the group, and a group emits only as many columns as every
@@ -330,13 +344,14 @@ eight lanes that have been handled, delivered as data or removed as overhead, at
 6.3 Latency
 -----------
 
-A block is written to the buffer once its entry of four data blocks is
-complete. With its group started, the client ready and nothing ahead of it, a
-block is read from the buffer in the cycle after its entry is written, and the
-read reaches the output pins within 6 cycles (4 nominal). At the pins, such a
-block appears at the client no more than 13 rising edges after the third
-following data block of the same lane was sampled at the PCS pins, and the block
-that completes an entry appears 11 edges after it was sampled.
+A block is written to the buffer once its entry of four data blocks is complete.
+With its group started, the client ready and nothing ahead of it, a block is
+read from the buffer in the cycle after its entry is written, and the read
+reaches the output pins within 6 cycles (4 nominal). At the pins, such a block
+appears at the client no more than 13 rising edges after the third following
+data block of the same lane was sampled at the PCS pins, and the block that
+completes an entry appears 11 edges after it was sampled, or 12 when a write of
+the same lane delays its read by a cycle.
 
 7. Register ring
 ================
@@ -353,7 +368,7 @@ Kind Name             Meaning
 0    read request     read ``address`` at node ``hop``
 1    write request    write ``data`` to ``address`` at node ``hop``
 2    reply            completion of a request, ``data`` the read data or
-                      the written value
+                      the request's data as sent
 3    refused reply    request not carried out, ``data`` 0
 ==== ================ =================================================
 
@@ -372,18 +387,23 @@ The ring controller keeps at most one request open on the whole ring, from
 sending it until its reply returns. Under that rule no two words compete for
 ``ring_out``. If the rule is broken, a word passed on always takes ``ring_out``
 first and this node's pending reply waits for the first free cycle, and a second
-request for this node while one is open is answered at once with a refused
-reply in the slot it arrived in.
+request for this node while one is open is answered at once with a refused reply
+in the slot it arrived in. A request answered with the timing of a word passed
+on is not open at the next edge. Any other is open until its reply leaves
+``ring_out``.
 
 7.3 Replies
 -----------
 
-Ring-domain registers reply with the same timing as a word passed on. A core-domain
-register is reached through a handshake between the clocks, and its reply
-leaves at most 16 ``ring_clk`` cycles after the request. A request for a
+Ring-domain registers reply with the same timing as a word passed on. A
+core-domain register is reached through a handshake between the clocks, and its
+reply leaves at most 16 ``ring_clk`` cycles after the request. A request for a
 core-domain register is refused while the core is in reset (section 8). A
-request for an address not in the map is refused. A write to a read-only field
-is ignored and replied to normally.
+request for an address not in the map is refused. A request that the node
+refuses itself (an address outside 0x100 to 0x1FF that is not in the map, or any
+address from 0x100 to 0x1FF while the core is in reset) is answered with the
+timing of a word passed on. A refusal by the core comes within the 16 cycles. A
+write to a read-only field is ignored and replied to normally.
 
 7.4 Register map
 ----------------
@@ -416,10 +436,12 @@ LANE_CONFIG    [0]       RW     member
 LANE_CONFIG    [3:1]     RW     group index
 LANE_STATUS    [0]       RO     frame_locked
 LANE_STATUS    [1]       RO     multiframe_locked
-LANE_STATUS    [2]       RO     aligned, the lane's group is started
+LANE_STATUS    [2]       RO     aligned, the lane delivers in a started group
+                                (0 for a non-member)
 LANE_STATUS    [3]       RO     calendar, C of the last frame start
 LANE_STATUS    [8]       W1C    crc_error
-LANE_STATUS    [9]       W1C    lock_lost
+LANE_STATUS    [9]       W1C    lock_lost, the lane lost frame or multiframe
+                                lock, whether or not its group was started
 LANE_STATUS    [10]      W1C    parity_error, a buffered payload failed parity
 LANE_STATUS    [11]      W1C    overflow
 LANE_STATUS    [23:16]   RO     instance number from the last good CRC
@@ -465,12 +487,12 @@ or not its members changed, and no group could start in the cycle in which the
 write acted. At the standard overhead spacing of 1023, each such restart costs a
 group about one multiframe (5.24 M blocks a lane, 3.3 ms).
 
-A write to ``CONTROL`` applies to every lane at once, from the segment after
-the write. ``oh_spacing`` is meant to be changed while the lanes are out of
-frame lock. A lane that hunts or holds a candidate takes the new spacing at its
-next overhead position. A lane that is in frame lock loses it after five missed
-frame starts at the new spacing, because its positions no longer match the
-stream, and then locks at the new spacing like any other lane.
+A write to ``CONTROL`` acts on every lane at once. A segment in progress ends
+after ``20 * S`` data blocks at the new ``S``, or at the end of its current 20
+slots if it has already passed that count. ``oh_spacing`` is meant to be changed
+while the lanes are out of frame lock. A lane that is in frame lock loses it
+after five missed frame starts at the new spacing, because its positions no
+longer match the stream, and then locks at the new spacing like any other lane.
 
 ``LANE_STATUS.parity_error`` is set when a payload read from a lane's buffer
 fails its parity check. The block is still delivered as read, and nothing else
@@ -506,13 +528,20 @@ ring reset during an open request     no reply; the core carries out the request
                                       once with the data as sent, or not at all
 ===================================== =====================================================
 
+Until ``core_clk`` has run with ``core_rst_n`` low for at least the minimum
+length (section 8.2), no request may be sent to this node. Before then a request
+may be refused or left without a reply, and ``RING_STATUS.core_ready`` may read
+1. Words for other nodes are passed on in any state.
+
 ``client_valid`` is low from the third ``core_clk`` edge after ``core_rst_n``
 falls, and ``ring_out_valid`` from the third ``ring_clk`` edge after
 ``ring_rst_n`` falls. A PCS transfer or ring word is taken only if sampled at
 the third or a later edge of its clock after its reset rises. Requests for core
 registers are refused when sampled at or before the first ``ring_clk`` edge
 after ``core_rst_n`` rises, and are carried out when sampled at the fourth edge
-or later. In between, either outcome may occur.
+or later. In between, either outcome may occur. A ring word sampled at the first
+or second ``ring_clk`` edge after ``ring_rst_n`` falls may still be passed on or
+answered, and a core write among them carried out or not.
 
 8.2 Minimum length
 ------------------

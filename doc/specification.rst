@@ -194,7 +194,7 @@ Macro       Bits         Content
 When an entry with a multiframe start is written, the lane records its address
 and marker position as the lane's start point, and ``start_valid`` rises. It
 falls again when more than 248 entries have been written after it, and when the
-group stops.
+group that the lane delivers in stops.
 
 On ``align_start`` the read pointer is set to the start point, and the first
 entry read skips the blocks before the marker position. Reads are issued one
@@ -378,12 +378,10 @@ There are two modes. In ``func`` the block runs at its functional clocks with
 ``scan_en`` at 0. In ``shift`` ``scan_en`` is 1 and both clocks come from the
 tester at 100 MHz. Every flip-flop is a scan flip-flop. Chains never mix the two
 clocks, because lockup latches are banned, so chains 0 to 30 are on
-``core_clk`` and chain 31 is on ``ring_clk``. The core chains are balanced, with
-a length set from the flip-flop count of the first synthesis: 21,646 flip-flops,
-of which 222 are on ``ring_clk``, leave 21,424 for 31 core chains of 691 or 692.
-A load takes about 6.9 us at the 100 MHz shift clock. The stitch balances the
-chains on the netlist it is given, so the post-freeze RTL (21,695 scan
-flip-flops in R21) has chains a flip-flop or two longer.
+``core_clk`` and chain 31 is on ``ring_clk``. The stitch balances the core
+chains to within one flip-flop on the netlist that it is given. The lengths in
+the released database are given in the integration notes, section 9. A load
+takes about 6.9 us at the 100 MHz shift clock.
 
 6. Floorplan
 ============
@@ -630,7 +628,9 @@ Module                         Finding    Change                                
 ``frx_overhead_lock``          RV4        OMF judged only after the frame's CRC matched,   R21
                                           multiframe starts marked from the frame count
 ``frx_overhead_lock``          bench      segment compare as an upper bound, so that a     R21
-                               spacing    lowered ``oh_spacing`` acts at the next segment
+                               spacing    segment in progress ends at the new
+                                          ``oh_spacing``, or at the end of its current 20
+                                          slots once it has passed that count
 ``frx_register_file``          RV5        read data and refused flag without reset         R21
 ``frx_skew_buffer``            RV6        assertion on at most 250 unread entries          R21
 ``frx_group_aligner``          RV7        registered copy of the ``LANE_CONFIG`` fields    R21
