@@ -199,8 +199,15 @@ ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/frx_deinterleaver/$(ECO_VARIANT)
 ECO_LOGS      := $(FLOW_BUILD)/logs/asap7/frx_deinterleaver/$(ECO_VARIANT)
 FLOW_REPORTS_ECO := $(FLOW_BUILD)/reports/asap7/frx_deinterleaver/$(ECO_VARIANT)
 ECO_PASSES    ?= 4
-ECO_HOLD       = openroad -python -exit $(FLOW_ROOT)/flow/scripts/eco_hold_wires.py
+# Off for the closure ECO; the group_stop ECO sets them (eco_hold_wires.py)
+ECO_CHECK_TILE  ?=
+ECO_RELEASE_MAX ?=
+ECO_ROUTE_END_ITER ?=
+ECO_HOLD       = ECO_CHECK_TILE=$(ECO_CHECK_TILE) ECO_RELEASE_MAX=$(ECO_RELEASE_MAX) \
+                   ECO_RELEASED=$(ECO_RESULTS)/6_eco_released.txt \
+                   openroad -python -exit $(FLOW_ROOT)/flow/scripts/eco_hold_wires.py
 ECO_ROUTE      = $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+                   ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
                    ECO_HELD_DB=$(ECO_RESULTS)/6_eco_held.odb ECO_ROUTED_DB=$(ECO_RESULTS)/6_eco_routed.odb \
                    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl
 ECO_CHECK      = $(ORFS) NUM_CORES=$(HEAVY_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -216,7 +223,7 @@ eco: $(CELL_SET)/dont_use.txt
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	set -o pipefail; if [ -f $(ECO_RESULTS)/6_eco_pre.odb ]; then \
 	  cp $(ECO_RESULTS)/6_eco_pre.odb $(ECO_RESULTS)/6_eco_pass.odb; \
-	  : > $(ECO_RESULTS)/6_eco_blocks.txt; pass=1; \
+	  : > $(ECO_RESULTS)/6_eco_blocks.txt; : > $(ECO_RESULTS)/6_eco_released.txt; pass=1; \
 	  while :; do \
 	    $(ECO_HOLD) hold $(ECO_RESULTS)/6_eco_pass.odb $(ECO_RESULTS)/6_eco_held.odb \
 	      $(ECO_RESULTS)/6_eco_held.txt $(ECO_RESULTS)/6_eco_blocks.txt 2>&1 | tee $(ECO_LOGS)/6_eco_hold$$pass.log || exit 1; \
@@ -295,6 +302,13 @@ group-stop-synth: $(GS_SYNTH) $(GS_NETLIST)
 # the closure ECO, so it gets more passes.
 GS_PASSES     ?= 8
 
+# The ECO's routing passes check tiles of 5 um around the routed shapes,
+# release up to 150 held nets that a corner miss names, and end each pass of
+# the router after 20 iterations (eco_hold_wires.py, eco_route.tcl). With
+# the 96 nets of 1.0 that gain or lose pins, that stays within the goal of
+# 400 rerouted nets.
+GS_ROUTE_SETTINGS := ECO_CHECK_TILE=5 ECO_RELEASE_MAX=150 ECO_ROUTE_END_ITER=20
+
 # The ECO in two runs of the eco rule. The first patches 1.0's final
 # database (group_stop_patch.py), places and connects the new cells and
 # routes their nets with every other net held; the second repairs timing on
@@ -306,5 +320,6 @@ group-stop: $(GS_SYNTH) $(GS_NETLIST)
 	  2>&1 | tee $(FLOW_BUILD)/logs/asap7/frx_deinterleaver/group_stop_patch/6_gs_patch.log
 	$(MAKE) --no-print-directory eco ECO_VARIANT=group_stop_patch ECO_BASE=$(ECO_RESULTS) \
 	  ECO_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_stop_place.tcl ECO_PASSES=$(GS_PASSES) \
-	  GS_PATCHED_DB=$(GS_PATCH_RESULTS)/6_gs_patched.odb
-	$(MAKE) --no-print-directory eco ECO_VARIANT=group_stop ECO_BASE=$(GS_PATCH_RESULTS)
+	  GS_PATCHED_DB=$(GS_PATCH_RESULTS)/6_gs_patched.odb $(GS_ROUTE_SETTINGS)
+	$(MAKE) --no-print-directory eco ECO_VARIANT=group_stop ECO_BASE=$(GS_PATCH_RESULTS) \
+	  $(GS_ROUTE_SETTINGS)

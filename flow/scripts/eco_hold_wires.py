@@ -14,9 +14,23 @@
 # again after the restore, and a violation at a new net becomes a routing
 # blockage for the next pass, in which that net is routed again.
 #
+# Two settings, both off for the closure ECO, serve the group_stop ECO, whose
+# long nets gave 85 corner misses after its first pass (R64):
+#
+#   ECO_CHECK_TILE   (um) the check covers tiles of this size around the
+#                    routed shapes, merged along each row, instead of each
+#                    net's bounding box, which for the long nets covered the
+#                    die many times over (35 min for one check in R64)
+#   ECO_RELEASE_MAX  a held net that a miss names is released, up to this many
+#                    in all: its wire is taken out, it gets guides from that
+#                    wire, and the next pass routes it beside the new net, so
+#                    that the router sees both and keeps the corner rule
+#   ECO_RELEASED     the file that lists the released nets across passes
+#
 #   openroad -python eco_hold_wires.py hold ECO.odb HELD.odb HELD.txt BLOCKS.txt
 #   openroad -python eco_hold_wires.py restore ROUTED.odb OUT.odb HELD.txt BLOCKS.txt BOXES.txt
 #   openroad -python eco_hold_wires.py next RESTORED.odb CHECK.rpt HELD.txt BLOCKS.txt NEXT.odb
+import os
 import re
 import sys
 import odb
@@ -212,13 +226,23 @@ def restore(block, in_list, blocks_file, boxes_file):
     names = read_lines(in_list)
     held = set(names)
     margin = int(CHECK_MARGIN * block.getDbUnitsPerMicron())
+    tile = int(float(os.environ.get("ECO_CHECK_TILE") or 0) * block.getDbUnitsPerMicron())
     boxes = []
+    tiles = set()
     for net in block.getNets():
         if net.getName() in held or net.isSpecial() or net.getWire() is None:
             continue
         corners = [box for kind, box, what, x, y in wire_shapes(net, net.getWire())]
-        boxes.append((min(box[0] for box in corners) - margin, min(box[1] for box in corners) - margin,
-                      max(box[2] for box in corners) + margin, max(box[3] for box in corners) + margin))
+        if tile:
+            for x1, y1, x2, y2 in corners:
+                for column in range((x1 - margin) // tile, (x2 + margin) // tile + 1):
+                    for row in range((y1 - margin) // tile, (y2 + margin) // tile + 1):
+                        tiles.add((row, column))
+        else:
+            boxes.append((min(box[0] for box in corners) - margin, min(box[1] for box in corners) - margin,
+                          max(box[2] for box in corners) + margin, max(box[3] for box in corners) + margin))
+    if tiles:
+        boxes = tile_boxes(tiles, tile, margin)
     if not boxes:
         sys.exit("eco_hold_wires: no routed net besides the held ones")
 
@@ -253,7 +277,59 @@ def restore(block, in_list, blocks_file, boxes_file):
         sys.exit(f"eco_hold_wires: {removed} of {len(listed)} blockages found to remove")
     with open(boxes_file, "w") as file:
         file.write("".join(f"{x1} {y1} {x2} {y2}\n" for x1, y1, x2, y2 in boxes))
-    print(f"eco_hold_wires: restored {len(names)} nets, {len(boxes)} nets to check")
+    print(f"eco_hold_wires: restored {len(names)} nets, {len(boxes)} boxes to check")
+
+
+def tile_boxes(tiles, tile, margin):
+    """Runs of tiles along each row, each grown by the margin on every side,
+    so that a marker where two runs meet lies inside one of them."""
+    boxes = []
+    for row in sorted({row for row, column in tiles}):
+        columns = sorted(column for tile_row, column in tiles if tile_row == row)
+        start = previous = columns[0]
+        for column in columns[1:] + [None]:
+            if column is not None and column == previous + 1:
+                previous = column
+                continue
+            boxes.append((start * tile - margin, row * tile - margin,
+                          (previous + 1) * tile + margin, (row + 1) * tile + margin))
+            if column is not None:
+                start = previous = column
+    return boxes
+
+
+def wire_guides(block, net):
+    """Route guides from a net's own wire: each shape on a routing layer
+    gives a guide over the routing cells that it covers, and each via one on
+    both of its layers in the routing cell of its origin, so the guides
+    connect wherever the wire did."""
+    grid = block.getGCellGrid()
+    grid_x = list(grid.getGridX())
+    grid_y = list(grid.getGridY())
+    die = block.getDieArea()
+
+    def span(lines, low, high, end):
+        first = max(line for line in lines if line <= low) if low >= lines[0] else lines[0]
+        above = [line for line in lines if line > high]
+        return first, (above[0] if above else end)
+
+    made = set()
+    for kind, corners, what, x, y in wire_shapes(net, net.getWire()):
+        if kind == "via":
+            layers = [what.getBottomLayer(), what.getTopLayer()]
+            corners = (x, y, x, y)
+        else:
+            layers = [what]
+        layers = [layer for layer in layers if layer.getType() == "ROUTING"]
+        x1, x2 = span(grid_x, corners[0], corners[2], die.xMax())
+        y1, y2 = span(grid_y, corners[1], corners[3], die.yMax())
+        for layer in layers:
+            other = layers[1 - layers.index(layer)] if len(layers) == 2 else layer
+            key = (layer.getName(), other.getName(), x1, y1, x2, y2)
+            if key not in made:
+                made.add(key)
+                odb.dbGuide.create(net, layer, other, odb.Rect(x1, y1, x2, y2), False)
+    return len(made)
 
 
 MARKER = re.compile(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - "
@@ -287,6 +363,12 @@ def next_pass(block, report, held_list, blocks_file):
     sign-off, since their wires are those of the routed base. Exit status
     0: no violation at a net of the pass; 3: another pass."""
     held = set(read_lines(held_list))
+    release_max = int(os.environ.get("ECO_RELEASE_MAX") or 0)
+    released_file = os.environ.get("ECO_RELEASED") or ""
+    if release_max and not released_file:
+        sys.exit("eco_hold_wires: ECO_RELEASE_MAX without an ECO_RELEASED file")
+    released = read_lines(released_file) if release_max else []
+    releasing = set()
     scale = block.getDbUnitsPerMicron()
     inset = CHECK_MARGIN * scale / 2
     growth = BLOCK_GROWTH * scale
@@ -307,6 +389,14 @@ def next_pass(block, report, held_list, blocks_file):
             continue
         counted.add((kind, layer, marker))
         rerouted |= free
+        named = set(re.findall(r"net:(\S+)", sources)) & held
+        if release_max and releasable(block, named, released, releasing, release_max):
+            releasing |= named
+            print(f"eco_hold_wires: {where}, released {' '.join(sorted(named))}")
+            continue
+        if release_max and not named and re.fullmatch(r"(\s*net:\S+)+\s*", sources):
+            print(f"eco_hold_wires: {where}, both routed again")
+            continue
         # Two kinds of violation on one gap give one blockage (R64: a
         # duplicate stopped the restore, which removes each box once)
         block_box = (layer, (round(x1 - growth), round(y1 - growth), round(x2 + growth), round(y2 + growth)))
@@ -321,11 +411,38 @@ def next_pass(block, report, held_list, blocks_file):
         if net is None or net.getWire() is None:
             sys.exit(f"eco_hold_wires: net {name} has no wire to take out")
         odb.dbWire_destroy(net.getWire())
+    for name in sorted(releasing):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            sys.exit(f"eco_hold_wires: held net {name} has no wire to release")
+        net.clearGuides()
+        guides = wire_guides(block, net)
+        odb.dbWire_destroy(net.getWire())
+        print(f"eco_hold_wires: {name} released with {guides} guides")
+    if releasing:
+        with open(released_file, "w") as file:
+            file.write("".join(f"{name}\n" for name in released + sorted(releasing)))
     with open(blocks_file, "w") as file:
         file.write("".join(f"{layer} {x1} {y1} {x2} {y2}\n" for layer, (x1, y1, x2, y2) in blocks))
     print(f"eco_hold_wires: {len(counted)} violations, {len(rerouted)} nets to route again, "
+          f"{len(releasing)} held nets released ({len(released) + len(releasing)} in all), "
           f"{len(blocks)} blockages")
     return 3
+
+
+def releasable(block, names, released, releasing, release_max):
+    """A held signal net can be released while the total stays within the
+    limit. Clock nets and nets with a rule of their own stay held, since
+    their routing is the tree's."""
+    if not names:
+        return False
+    if len(set(released) | releasing | names) > release_max:
+        return False
+    for name in names:
+        net = block.findNet(name)
+        if net is None or net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
+            return False
+    return True
 
 
 def main():

@@ -8,7 +8,14 @@
 # wires, since the router does not keep the corner rule against held shapes.
 read_db $::env(ECO_HELD_DB)
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-detailed_route -output_drc $report -verbose 1
+
+# The group_stop ECO ends each pass early and leaves what remains to the
+# check and the next pass (R64 ran all 64 iterations for one M2 short).
+set limits {}
+if { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne "" } {
+  set limits [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+}
+detailed_route -output_drc $report -verbose 1 {*}$limits
 if { ![file exists $report] } {
   error "ECO: the router wrote no report of violations"
 }

@@ -124,25 +124,5 @@ if { $unguided } {
 }
 puts "group_stop_place: [llength $new_cells] new cells placed, every net to route has guides"
 
-# ----------------------------------------------------------------------------
-# Spacing rule of the nets to route
-# ----------------------------------------------------------------------------
-# The router does not keep the corner rule against held wires, and one
-# blockage for each corner miss did not converge at this count (R64: 85, 31
-# and 23 misses after passes 1 to 3, most corner spacing on M2 and M3). So
-# the nets to route keep twice the spacing there, which covers the corners.
-create_ndr -name group_stop_spacing -spacing {M2:2X M3:2X}
-set rule [$block findNonDefaultRule group_stop_spacing]
-set spaced 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] != "NULL"
-       || [$net getNonDefaultRule] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  $net setNonDefaultRule $rule
-  incr spaced
-}
-puts "group_stop_place: $spaced nets to route with twice the M2 and M3 spacing"
-
 orfs_write_db $::env(RESULTS_DIR)/6_eco_pre.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
