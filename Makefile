@@ -11,9 +11,14 @@ SIGNOFF_JOBS ?= 8
 RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint model-test bench xprop parity mutants coverage early checks ci clean \
-        group-stop-mutants group-stop-coverage
+        group-stop-mutants group-stop-coverage restore-dates
 
 all: place
+
+# After a new checkout over a kept build folder, so that make redoes only
+# the stages whose inputs a later commit changed
+restore-dates:
+	$(PYTHON) scripts/restore_dates.py
 
 # ----------------------------------------------------------------------------
 # RTL and testbench
