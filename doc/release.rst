@@ -45,7 +45,7 @@ database, and goals on the cells and nets that the ECO changes.
 ---------
 
 Release 1.1 is not yet released or signed off. The items below give its
-state, with the runs of the ECO's record (group_stop runs, R52 to R64).
+state, with the runs of the ECO's record (group_stop runs, R52 to R69).
 
 ===================================== ============================================
 Item                                  State
@@ -53,10 +53,10 @@ Item                                  State
 Datasheet, specification, review      done (sections 7.4, 12, ECO1 to ECO4)
 Patch set: RTL                        done, ``eco/group_stop/rtl.patch``
 Patch set: model and its tests        done, 56 tests pass
-Patch set: bench                      the new cases sit in the groups run, which
-                                      fails with 12 errors in its timed-start
-                                      case; coverage and mutants wait on it
-                                      (``signoff/pending``)
+Patch set: bench                      done, cases a to f (specification, section
+                                      9.1); every run passes, coverage 99.55% of
+                                      lines and 99.25% of branches, mutants 28
+                                      of 30 and control 18 of 20 (R68)
 Four-state check, parity test         pass on the patched copy
 Sign-off configuration and goals      done, goals committed before the first ECO
                                       run
@@ -68,15 +68,31 @@ Equivalence of the unrouted patch     pass against 1.0's synthesis patched alike
                                       (R58)
 Frozen pins, pin order, outline,      unchanged (R55)
 ports
-Routing of the ECO's nets             not clean: 85, 31 and 23 misses after
+Routing of the ECO's nets             not clean yet: 85, 31 and 23 misses after
                                       passes 1 to 3, pass 4 stalled (R64); a
                                       wider M2 and M3 spacing rule stopped in
-                                      its first pass (R65)
+                                      its first pass (R65); held nets that a
+                                      miss names released and routed again
+                                      (R69), not yet run to an end
 Repair on extracted parasitics        not run
 Recorded sign-off of a development    not run
 build
 Release run                           not run
 ===================================== ============================================
+
+The bench's cases for the new rule have three known weaknesses.
+
+- Cases e and f find the cycle in which a write acts by calibration or search
+  against the block's own timing, because the datasheet fixes that cycle only
+  relative to the register taking the write, which the pins do not show. An
+  offset of one cycle between the stop and the start terms is caught, but a
+  constant extra delay on both is not.
+- A restart bit is cleared only by a write, so "one stop" rests on one
+  restart bit and a single restart at the expected multiframe, not on a
+  count of stops.
+- The shared-start case picks a lane of PHY 1 whose start comes before lane
+  6's. Another seed can change that choice, and the bench then fails with a
+  message of its own rather than passing.
 
 3. Release 1.0
 ==============

@@ -532,6 +532,28 @@ transcode           the reference model's vectors and invalid 257b blocks
 spacing             ``oh_spacing`` written out of lock, and lowered in lock
 =================== ===========================================================
 
+In release 1.1's patched copy, the groups and errors runs add the cases below
+for the rule of the interface datasheet, section 7.4. Each checks the restart
+bits, which groups start again, and every block delivered against the lanes'
+streams.
+
+===== ====== ==================================================================
+Case  Run    Content
+===== ====== ==================================================================
+a     groups two groups of four at load, a write of the same bits: no stop
+b     groups lane 6 moved from index 1 to the empty index 2: index 1 restarts,
+             index 2 starts with lane 6, index 0 goes on
+c     groups lane 7 moved from index 0 to index 1, both started: both restart
+d     errors eight groups of one, lane 0 written as a non-member: only index 0
+             stops
+e     errors seven writes timed against a member's loss of lock, in the same
+             cycle and up to two cycles apart: one stop where the two meet
+f     groups writes before, in and after the cycle of a group's start, for a
+             group whose members change and for one whose members do not
+             (lane 7 leaves index 2 in its start cycle, and lane 6 alone
+             starts one cycle later without a restart bit)
+===== ====== ==================================================================
+
 One more test runs outside the sign-off bench, because it needs its own SRAM
 model: ``make parity`` runs the bench's ``parity`` test with a payload SRAM
 model that flips one bit of one write, and checks that the block is delivered

@@ -3,7 +3,7 @@
 ..  ==========================================================================
 
 ===========================================
-Runs R52 to R59: the group_stop ECO
+Runs R52 to R69: the group_stop ECO
 ===========================================
 
 1. Functional patch
@@ -45,9 +45,9 @@ not converge in three placements of the new cells:
 ===== ============================================= ============================ =================
 Run   Placement of the new cells                    Violations by iteration      Outcome
 ===== ============================================= ============================ =================
-R52   gathered at their loads, about 8 x 8 um        818, 419, ... 105, 103, 97,  stopped after 23
+R52   gathered at their loads, about 8 x 8 um       818, 419, ... 105, 103, 97,  stopped after 23
                                                     271, ... 107, 100            iterations
-R53   spread over a grid of 2.16 x 1.08 um, about    557, 234, 198, 104, 92, 69,  stopped by mistake
+R53   spread over a grid of 2.16 x 1.08 um, about   557, 234, 198, 104, 92, 69,  stopped by mistake
       22 x 24 um                                    69, 47, 47
 R54   as R53                                        the same, then 46, 46        stopped after 11
 ===== ============================================= ============================ =================
@@ -180,3 +180,81 @@ whether the rule settles them is still open.
 The ECO's second step (repair on the extracted parasitics), the recorded
 sign-off run of the development build and the release run follow once the
 routing is clean.
+
+5. Released nets and tiled checks
+=================================
+
+5.1 Change
+----------
+
+R64 showed that the router keeps no corner rule against held wires, which
+are special nets while it routes. The same shows on the flow's small gcd
+block: after 20 of its nets were taken out and routed with the others held,
+the router reported no violation and the check after the restore found two
+corner-spacing pairs between new and held wires on M3.
+
+A blockage for each miss hides the corner from the next pass but leaves the
+router blind to every other held corner nearby, so the misses move instead
+of ending. From R69 a miss between a net of the pass and a held signal net
+releases the held net instead: its wire is taken out, it gets route guides
+made from that wire (each shape's routing cells, and both layers at each
+via), and the next pass routes it beside the new net as an ordinary net, so
+that the router sees both. Clock nets and nets with a rule of their own stay
+held and get a blockage, as before. At most 150 nets are released, which
+with the 96 nets of 1.0 that gain or lose pins keeps within the goal of 400
+rerouted nets. Each pass of the router ends after 20 iterations, since R64
+ran all 64 for one M2 short, and what is left goes to the check and the next
+pass.
+
+The check after each restore now covers 5 um tiles around the routed
+shapes, merged along rows and grown by 1 um, instead of each net's bounding
+box. R64's boxes covered the die many times over, and the check of its first
+pass took about 35 minutes.
+
+All three settings are off unless the eco rule is given them, so the closure
+ECO of release 1.0 runs as before, and ``make group-stop`` sets them. The
+twice-spacing rule of R65 is taken out.
+
+On the gcd block (a trial of the scripts, not of this design) the first
+pass left two corner misses against held nets. Both held nets were released
+with 15 and 14 guides, and the second pass, routing four nets, came clean:
+
+::
+
+    eco_hold_wires: Corner Spacing on M3 at (7.110, 2.638), net:_066_ net:_194_, released _066_
+    eco_hold_wires: Corner Spacing on M3 at (3.222, 5.501), net:_003_ net:_267_, released _267_
+    eco_hold_wires: 2 violations, 2 nets to route again, 2 held nets released (2 in all), 0 blockages
+    ...
+    eco_hold_wires: no violation at a net of the pass
+
+5.2 Runs
+--------
+
+This machine held no build of release 1.0, so R67 rebuilds its layout and
+closure ECO (``make layout eco`` on ``eefaf69``, detailed route on its pinned
+8 threads, with a 24 GB swap file). R69 (``make group-stop``) starts on R67's
+database when R67 ends.
+
+R68 runs the RTL-level checks of the patched copy with the bench's final
+cases: every bench run passes, coverage 99.55% of lines and 99.25% of
+branches, mutants 28 of 30 and control 18 of 20 (mutant record, R68). The
+three open items of ``signoff/pending`` for the bench, coverage and mutants
+of the patched copy are taken out with it. The cause of the earlier 12
+errors in the groups run lay in the bench: its timed-start trial fed the
+PCS at the full rate while two other groups delivered, above the nominal
+rate that the datasheet guarantees. Lane 1's buffer overflowed as section
+5.4 of the datasheet says it must, and index 1 stopped and started again at
+the next multiframe, which the bench had not allowed for. The trial now keeps
+the nominal rate.
+
+===== ============================================= ==========================================
+Run   What                                          Result
+===== ============================================= ==========================================
+R67   1.0's layout and closure ECO, rebuilt         detailed route still in its third
+                                                    iteration when this record was written
+R68   bench, coverage, mutants of the patched copy  pass (bench 225 s, coverage 273 s,
+                                                    mutants 572 s, 4 threads)
+R69   group_stop ECO with released nets and tiled   not yet started when this record was
+      checks                                        written
+===== ============================================= ==========================================
+

@@ -240,3 +240,57 @@ design,bench`` passed, with every run at BENCH PASS and the throughput figure
 at 832.1 Gb/s. The groups run takes 17,397 cycles against its watchdog of
 24,000. Coverage passed again, at 99.5% of lines and 99.2% of branches.
 Gate-level simulation was not run with the new bench.
+
+====================================================
+Run R68: draw of release 1.1's patched copy
+====================================================
+
+R68 runs ``make group-stop-bench``, ``-coverage`` and ``-mutants`` on the
+patched copy (``eco/group_stop``), with the bench's final cases for the
+group-local stop (specification, section 9.1, cases a to f). The bench passed
+16 of 16 items with every run at BENCH PASS and 832.1 Gb/s on the workload.
+The groups run checks 380,434 blocks in 60,412 cycles and the errors run
+187,860 blocks in 46,361 cycles. Coverage passed at 99.55% of lines (879 of
+883) and 99.25% of branches (265 of 267). The lines not reached are the
+aligner's one-column branch (``frx_group_aligner.sv`` lines 413 to 414 and
+440 to 441).
+
+============================ ============
+Figure                       R68
+============================ ============
+caught, all modules          93.3% (28 of 30)
+caught, control logic        90.0% (18 of 20)
+survivors                    4
+============================ ============
+
+The draw puts no mutant in the new change logic. Survivors 20 and 95 are
+release 1.0's, as in R24, and 26 and 103 are new. Each was read against its
+RTL line and the datasheet, and the claims in the table were counted on a
+scratch copy of the bench over all twelve runs (evidence, not proof).
+
+=== ============================================================ =========================================
+No. Change                                                       Answer
+=== ============================================================ =========================================
+20  bit 9 of lane 0's segment counter inverted at every load     no test, as 20 in R24: the counter is read
+                                                                 only an even number of loads after a clear
+26  bit 1 of ``~scheduled`` stuck at 0 in the column decision    no test: every availability count stays
+                                                                 even, so one column never occurs (0
+                                                                 one-column decisions and 0 odd counts in
+                                                                 916,897 active lane-cycles)
+95  lane 1's stored marker-valid value stuck at 1                no test, as 95 in R24: an entry without a
+                                                                 marker always has one calendar (0 of
+                                                                 681,582 entries had two)
+103 index 6's size reloaded at every start                       no test: a write that changes index 6's
+                                                                 members stops it in the cycle in which
+                                                                 the aligner's copy changes, and its
+                                                                 columns are cleared at that edge, so the
+                                                                 size is never read while wrong (27,006
+                                                                 cycles compared, 0 differ)
+=== ============================================================ =========================================
+
+Five faults of the new logic written by hand on a scratch copy of the RTL
+were all caught: 1.0's rule (every group stops on any write), joins ignored,
+leaves ignored, the start not held off in the write's cycle, and the stop one
+cycle late. The last two are caught only by case f's shared start. The
+bench's weaknesses stand in the release notes, section 2.2. Gate-level
+simulation was not run with this bench.

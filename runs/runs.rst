@@ -100,6 +100,9 @@ R63   R62 with lost-pin nets       ECO, stop  \-         \-        \-     \-    
 R64   sites, guides, passes 1 to 4 ECO, stop  \-         \-        \-     \-       23    \-         group_stop
 R65   twice the M2, M3 spacing     ECO, stop  \-         \-        \-     \-       \-    \-         group_stop
 R66   clean checkout, 707dc5a      placement  \-         \-        \-     0        \-    \-         this table
+R67   1.0 rebuilt on this machine  route      \-         \-        \-     \-       \-    \-         group_stop
+R68   1.1 bench, coverage, mutants RTL        \-         \-        \-     \-       \-    \-         mutants
+R69   released nets, tiled checks  ECO        \-         \-        \-     \-       \-    \-         group_stop
 ===== ============================ ========== ========== ========= ====== ======== ===== ========== ===========
 
 Area is the standard-cell and macro area of the netlist (R1) or the placed

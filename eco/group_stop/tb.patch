@@ -231,7 +231,7 @@
      min_blocks = 6_000;
      bring_up(1);
  
-@@ -2306,8 +2390,275 @@
+@@ -2306,8 +2390,279 @@
      reg_write(ADDR_GROUP_STATUS, 32'h0001_0000);
      check_group_status(8'h01, 8'h00, 8'h00);
      drain_and_check();
@@ -282,8 +282,8 @@
 +    check_session_starts("after lane 0 left index 0", base, '{1, 1, 1, 1, 1, 1, 1, 1});
 +    reg_write(ADDR_GROUP_STATUS, 32'h00FF_0000);
 +    check_group_status(8'hFE, 8'h00, 8'h00);
-   endtask
- 
++  endtask
++
 +  // Results of the lock-loss trials: the core edge of the released transfer,
 +  // and for each lane its last delivery before its group stopped, counted
 +  // from the release, and the cycles in a row that it delivered up to then
@@ -431,8 +431,8 @@
 +        wait_started(g, base[g] + 1, 5_000);
 +        session_may_stop[g] = 0;
 +      end
-+  endtask
-+
+   endtask
+ 
 +  // Each trial stops one group by lane b's loss of lock and one or two by a
 +  // write to LANE_CONFIG[a]. The first gives the offset c at which the write
 +  // and the loss fall in one cycle: the gap between the last deliveries of
@@ -450,22 +450,26 @@
 +    int         gap;
 +    lock_loss_trial(a, value, b, calibrate ? 0 : trial_c - delta, stops);
 +    gap = trial_last[a] - trial_last[b];
++    check_stopped_lane(trial, b);
++    if (a_delivered) check_stopped_lane(trial, a);
 +    if (calibrate) begin
++      if (!a_delivered) fail($sformatf("bench: %s: lane %0d delivers nothing to calibrate against", trial, a));
 +      trial_c      = gap;
 +      trial_last_b = trial_last[b];
 +      delta        = gap;
-+    end
-+    check_stopped_lane(trial, b);
-+    if (trial_last[b] != trial_last_b)
-+      fail($sformatf("%s: lane %0d's last block came %0d edges after the release, expected %0d",
-+                     trial, b, trial_last[b], trial_last_b));
-+    if (a_delivered) begin
-+      check_stopped_lane(trial, a);
-+      if (gap != delta)
++    end else begin
++      if (trial_last[b] != trial_last_b)
++        fail($sformatf("%s: lane %0d's last block came %0d edges after the release, expected %0d",
++                       trial, b, trial_last[b], trial_last_b));
++      if (a_delivered && gap != delta)
 +        fail($sformatf("%s: lane %0d's last block came %0d edges after lane %0d's, expected %0d", trial, a, gap, b, delta));
 +    end
-+    note($sformatf("%s: write %0d cycles after the loss of lock, indexes %02h stopped, last blocks %0d (lane %0d) and %0d (lane %0d) edges after the release",
-+                   trial, delta, stops, trial_last[a], a, trial_last[b], b));
++    if (a_delivered)
++      note($sformatf("%s: write %0d cycles after the loss of lock, indexes %02h stopped, last blocks %0d (lane %0d) and %0d (lane %0d) edges after the release",
++                     trial, delta, stops, trial_last[a], a, trial_last[b], b));
++    else
++      note($sformatf("%s: write %0d cycles after the loss of lock, indexes %02h stopped, last block of lane %0d %0d edges after the release",
++                     trial, delta, stops, b, trial_last[b]));
 +  endtask
 +
 +  task automatic lock_loss_writes();
@@ -507,7 +511,7 @@
    // ==========================================================================
    // Test: calendar switch and groups
    // ==========================================================================
-@@ -2317,7 +2668,7 @@
+@@ -2317,7 +2672,7 @@
      int          group_of  [LANES] = '{1, 4, 1, 4, 6, 1, 6, 1};
      bit          member_of [LANES] = '{1, 1, 1, 1, 0, 1, 1, 1};
      logic [19:0] number_of [GROUPS];
@@ -516,7 +520,7 @@
      min_blocks = 4_000;
      bring_up(1);
      for (int g = 0; g < GROUPS; g++) number_of[g] = 20'(random32()) | 20'h1;
-@@ -2369,55 +2720,314 @@
+@@ -2369,55 +2724,372 @@
      wait_lane_at(1, 3, 14);
      reg_expect(ADDR_LANE_STATUS + 12'd3, lane_status(3, 1, 1, 4'h0));
  
@@ -646,7 +650,11 @@
 +    session_forbidden[gi] = 0;
 +    session_may_stop[gi]  = timed && config_changes(a, value) != '0 && config_changes(a, value)[gi];
 +    session_after[gi]     = core_edge;
-+    fill_until_start(mf, PCS_NOMINAL);
++
++    // Other groups deliver meanwhile, so the PCS stays at the nominal rate.
++    // A full-rate fill overflows their buffers and stops them.
++    pcs_mode[0]  = PCS_NOMINAL;
++    pcs_mode[1]  = PCS_NOMINAL;
 +    hold_release = -1;
 +    hold_at      = next_multiframe_block(g);
 +    hold_force   = 2;
@@ -685,6 +693,28 @@
 +  // cycle and the ones on either side must leave the start as it was.
 +  localparam int START_GUESS = 2;
 +
++  // Lane 6 leaves at an offset, and joins again once its start point has
++  // expired, so that index 2 waits for the next one
++  task automatic leave_trial(int offset, int reference, output bit late);
++    bit         started;
++    int         first;
++    logic [7:0] restart;
++    string      outcome = "did not start";
++    start_trial(6, 6, 32'h0000_0004, offset, 1, started, first, restart);
++    session_end_at[2] = core_edge;
++    late = restart[2];
++    if ((started && !restart[2]) || (restart & 8'hFB) != 8'h00)
++      fail($sformatf("lane 6 left at offset %0d: index 2 delivered %0d, restart bits %02h", offset, started, restart));
++    if (started && first != reference)
++      fail($sformatf("lane 6 left at offset %0d after index 2 started: first block %0d edges after the release, expected %0d",
++                     offset, first, reference));
++    if (late) outcome = "started and stopped";
++    note($sformatf("lane 6 left at offset %0d: index 2 %s", offset, outcome));
++    wait_lane_from(6, lane_place(6) / 32, 8);
++    reg_write(ADDR_LANE_CONFIG + 12'd6, 32'h0000_0005);
++    wait_cycles(80);
++  endtask
++
 +  task automatic start_in_write_cycle();
 +    bit         started;
 +    int         first;
@@ -694,6 +724,7 @@
 +    int         found = 0;
 +    int         tries = 0;
 +    bit         late [int];
++    bit         outcome;
 +    logic [7:0] restart;
 +    if (cfg_member[6] != 1 || cfg_group[6] != 2 || !session_active[2]) fail("bench: index 2 of lane 6 is not running");
 +    restart_lane_group(6);
@@ -709,15 +740,8 @@
 +    // seen at neighbouring offsets
 +    d = START_GUESS;
 +    while (!found && tries < 6) begin
-+      start_trial(6, 6, 32'h0000_0004, d, 1, started, first, restart);
-+      session_end_at[2] = core_edge;
-+      late[d] = restart[2];
-+      if ((started && !restart[2]) || (restart & 8'hFB) != 8'h00)
-+        fail($sformatf("lane 6 left at offset %0d: index 2 delivered %0d, restart bits %02h", d, started, restart));
-+      if (started && first != reference)
-+        fail($sformatf("lane 6 left at offset %0d after index 2 started: first block %0d edges after the release, expected %0d",
-+                       d, first, reference));
-+      note($sformatf("lane 6 left at offset %0d: index 2 %s", d, late[d] ? "started and stopped" : "did not start"));
++      leave_trial(d, reference, outcome);
++      late[d] = outcome;
 +      if (late.exists(d - 1) && late[d - 1] && !late[d]) begin
 +        found = 1;
 +        at    = d;
@@ -727,10 +751,6 @@
 +      end else begin
 +        d = late[d] ? d + 1 : d - 1;
 +      end
-+      // Back once its start point has expired, so that it waits for the next
-+      wait_lane_from(6, lane_place(6) / 32, 8);
-+      reg_write(ADDR_LANE_CONFIG + 12'd6, 32'h0000_0005);
-+      wait_cycles(80);
 +      tries++;
 +    end
 +    if (!found) begin
@@ -739,11 +759,53 @@
 +    end
 +    note($sformatf("at offset %0d the write acts in the cycle in which index 2 starts", at));
 +
++    // A cycle before the start the write keeps index 2 stopped as well
++    if (!late.exists(at + 1)) begin
++      leave_trial(at + 1, reference, outcome);
++      if (outcome) fail("lane 6 left a cycle before index 2's start: index 2 started and stopped");
++    end
++
 +    // Another group stopped, or nothing changed, around the start
 +    start_write_case("lane 5 leaves index 0", 5, 32'h0000_0000, 8'h01, at - 1, reference);
 +    start_write_case("lane 7 leaves index 1", 7, 32'h0000_0002, 8'h02, at, reference);
 +    start_write_case("lane 0 written with its own bits", 0, 32'h0000_0001, 8'h00, at, reference);
 +    start_write_case("lane 5 joins index 0", 5, 32'h0000_0001, 8'h01, at + 1, reference);
++    shared_start_case(at, reference);
++  endtask
++
++  // Index 2 of lane 6 and a lane whose start point is written first. That
++  // lane leaves in the cycle of the start, which holds off the start of lane
++  // 6 alone by exactly one cycle, with no stop. It is taken from PHY 1, whose
++  // lanes keep their distances while the PCS is held.
++  task automatic shared_start_case(int at, int reference);
++    int         lane = -1;
++    int         lead = 0;
++    int         ahead;
++    bit         started;
++    int         first;
++    logic [7:0] restart;
++    logic [7:0] changed;
++    for (int l = 4; l < LANES; l++) begin
++      ahead = (next_multiframe_block(6) - lane_generated[6]) - (next_multiframe_block(l) - lane_generated[l]);
++      if (l != 6 && ahead > lead) begin
++        lane = l;
++        lead = ahead;
++      end
++    end
++    if (lead < 4) begin
++      fail("bench: no lane of PHY 1 completes its start entry before lane 6");
++      return;
++    end
++
++    changed = config_changes(lane, 32'h0000_0005);
++    reg_write(ADDR_LANE_CONFIG + 12'(lane), 32'h0000_0005);
++    expect_restarts(changed & 8'hFB, lane_place(lane) / 32 + 1);
++    start_trial(6, lane, 32'h0000_0004, at, 1, started, first, restart);
++    if (!started || first != reference + 1 || restart != 8'h00)
++      fail($sformatf("lane %0d left index 2 in the cycle of its start: index 2 started %0d, first block %0d edges after the release (expected %0d), restart bits %02h",
++                     lane, started, first, reference + 1, restart));
++    note($sformatf("lane %0d (%0d blocks ahead of lane 6) left index 2 in the cycle of its start: index 2 started, first block %0d edges after the release",
++                   lane, lead, first));
 +  endtask
 +
 +  task automatic start_write_case(string write, int a, logic [31:0] value, logic [7:0] stops, int offset, int reference);
@@ -853,7 +915,7 @@
    // ==========================================================================
    // W1C write in the cycle of the setting event
    // ==========================================================================
-@@ -2945,6 +3555,7 @@
+@@ -2945,6 +3617,7 @@
        pcs_mode[p]      = PCS_IDLE;
        pcs_percent[p]   = 0;
        pcs_force[p]     = 0;
@@ -861,7 +923,7 @@
        pcs_muted[p]     = 0;
        pcs_lost[p]      = 0;
        pcs_window_at[p] = 0;
-@@ -2957,6 +3568,8 @@
+@@ -2957,6 +3630,8 @@
        lane_checked[l]   = 0;
        lane_delivered[l] = 0;
        lane_ended_at[l]  = 0;
@@ -870,7 +932,7 @@
        for (int i = 0; i < 4; i++) entry_phase_late[l][i] = 0;
      end
      for (int g = 0; g < GROUPS; g++) begin
-@@ -2968,6 +3581,7 @@
+@@ -2968,6 +3643,7 @@
        session_after[g]     = 0;
        session_starts[g]    = 0;
        session_first_mf[g]  = -1;

@@ -112,26 +112,26 @@ Release 1.1, in development ([run record](runs/group_stop.rst)):
   the rtl check against the patched RTL, with every aligner register
   proved (R58). The frozen pins, pin order, outline and ports are
   unchanged (R55).
-- On the patched copy: the model's tests pass (56), and the four-state
-  reset check and the parity test pass. The bench carries the new cases in
-  its groups run (a write that changes nothing at full load, a lane moved
-  to an empty index, between two started groups, a lane leaving an 8 x 1
-  configuration, writes beside lock-loss and overflow stops and in the
-  cycles after a stop, and a write in the cycle of another group's start).
-  That run fails with 12 errors in its timed-start case: group index 1
-  restarts with blocks the bench does not expect while lane 6's PCS input
-  is held to time a start, not yet told apart as a bench or an RTL fault.
-  It also blocks the coverage and mutant checks. The other eleven runs pass,
-  the workload at 832.1 Gb/s. These stand in `signoff/pending`.
+- On the patched copy: the model's tests pass (56), the four-state reset
+  check and the parity test pass, and the bench passes every run with the
+  new cases in its groups and errors runs (a write that changes nothing at
+  full load, a lane moved to an empty index and between two started
+  groups, a lane leaving an 8 x 1 configuration, writes timed against a
+  loss of lock and against a group's start). Coverage is 99.55% of lines
+  and 99.25% of branches, and mutants are caught at 28 of 30 and control
+  18 of 20 (R68, [mutant record](runs/mutants.rst)).
 - The ECO's routing with every other net held gives corner-spacing misses
-  against held wires at many of its 249 nets: 85 after the first pass,
-  31 after the second, 23 after the third, and in the fourth the router
-  stalled above 32 (R64, stopped). The closure ECO's approach (a blockage
-  per miss) does not converge at this size, and no 1.1 database exists
-  yet. R65 gives the nets to route twice the M2 and M3 spacing; its first
-  pass fell as fast as R64's (588, 95, 82, 7, 7) but with iterations of up
-  to 15 minutes, and it was stopped before the check that shows the corner
-  misses ([run record](runs/group_stop.rst), section 4).
+  against held wires, which the router does not see: 85 after the first
+  pass, 31 after the second, 23 after the third, and in the fourth the
+  router stalled above 32 (R64, stopped). A blockage per miss does not
+  converge at this size. Twice the M2 and M3 spacing (R65) made router
+  iterations of up to 15 minutes. From R69, a held net that a miss names is
+  released (up to 150) and routed again in the next pass beside the new
+  net, so that the router sees both, and the check covers tiles around the
+  routed shapes instead of whole nets' boxes. On the flow's small gcd
+  block this cleared two such misses in one pass; on this design R69 had
+  not ended when this record was written, so no 1.1 database exists yet
+  ([run record](runs/group_stop.rst), section 5).
 - Then to do: the ECO's second step (repair on extracted parasitics), the
   recorded sign-off run of the development build, and the release run,
   one `make signoff` with `--release` from an empty folder (estimated
@@ -164,6 +164,7 @@ PASS counts as signed off.
 | `make signoff` | release 1.1's run: every stage from the RTL to GDS, the closure ECO, the group_stop ECO, then side by side the hand-off views and their check, the project's checks of the final layout and `signoff run --release` on the group_stop configuration |
 | `make signoff-record` | `signoff run --record` on the group_stop configuration, for a development build (the command refuses `--record` with `--release`) |
 | `make signoff-1.0` | release 1.0's run: its layout, its closure ECO, views, final checks and `signoff run --record` on its own configuration |
+| `make restore-dates` | after a new checkout over a kept `build/`: each tracked file takes its last commit's time, so make redoes only the stages whose inputs changed |
 | `make group-stop-copy` | the patched copy of the RTL, bench, model and tests under `build/group_stop` |
 | `make group-stop-synth` | synthesis of the patched RTL, and 1.0's synthesized netlist with the same patch |
 | `make group-stop` | the group_stop ECO on 1.0's final database: patch, placement, routing passes with every other net held, then repair on the extracted parasitics (variants `group_stop_patch` and `group_stop`) |
