@@ -250,8 +250,10 @@ the nominal rate.
 ===== ============================================= ==========================================
 Run   What                                          Result
 ===== ============================================= ==========================================
-R67   1.0's layout and closure ECO, rebuilt         detailed route still in its third
-                                                    iteration when this record was written
+R67   1.0's layout and closure ECO, rebuilt         detailed route in its fourth iteration
+                                                    (45,972, 8,937 and 7,170 violations after
+                                                    the first three, 4 h 8 min in) when this
+                                                    record was written
 R68   bench, coverage, mutants of the patched copy  pass (bench 225 s, coverage 273 s,
                                                     mutants 572 s, 4 threads)
 R69   group_stop ECO with released nets and tiled   not yet started when this record was
