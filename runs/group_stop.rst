@@ -232,8 +232,9 @@ with 15 and 14 guides, and the second pass, routing four nets, came clean:
 
 This machine held no build of release 1.0, so R67 rebuilds its layout and
 closure ECO (``make layout eco`` on ``eefaf69``, detailed route on its pinned
-8 threads, with a 24 GB swap file). R69 (``make group-stop``) starts on R67's
-database when R67 ends.
+8 threads, with a 24 GB swap file, beside R68 on 4 threads). R69 (``make
+group-stop``) started on R67's database when R67 ended, 52 minutes before the
+end of the session, so it gives no result here.
 
 R68 runs the RTL-level checks of the patched copy with the bench's final
 cases: every bench run passes, coverage 99.55% of lines and 99.25% of
@@ -250,13 +251,15 @@ the nominal rate.
 ===== ============================================= ==========================================
 Run   What                                          Result
 ===== ============================================= ==========================================
-R67   1.0's layout and closure ECO, rebuilt         detailed route in its fourth iteration
-                                                    (45,972, 8,937 and 7,170 violations after
-                                                    the first three, 4 h 8 min in) when this
-                                                    record was written
+R67   1.0's layout and closure ECO, rebuilt         done in 7 h 5 min: detailed route 0
+                                                    violations in 4 h 32 min (45,972, 8,937,
+                                                    7,170, 351 after the first four
+                                                    iterations), peak 44,842,800 KB; the
+                                                    closure ECO's 20 swaps and 17 cells as in
+                                                    R45, checks after its passes 5, 1, 0
 R68   bench, coverage, mutants of the patched copy  pass (bench 225 s, coverage 273 s,
                                                     mutants 572 s, 4 threads)
-R69   group_stop ECO with released nets and tiled   not yet started when this record was
-      checks                                        written
+R69   group_stop ECO with released nets and tiled   started on R67's database at the end of
+      checks                                        the session; no result
 ===== ============================================= ==========================================
 

@@ -129,8 +129,9 @@ Release 1.1, in development ([run record](runs/group_stop.rst)):
   released (up to 150) and routed again in the next pass beside the new
   net, so that the router sees both, and the check covers tiles around the
   routed shapes instead of whole nets' boxes. On the flow's small gcd
-  block this cleared two such misses in one pass; on this design R69 had
-  not ended when this record was written, so no 1.1 database exists yet
+  block this cleared two such misses in one pass; on this design R69 started
+  on the rebuilt 1.0 database (R67) too late to give a result, so no 1.1
+  database exists yet
   ([run record](runs/group_stop.rst), section 5).
 - Then to do: the ECO's second step (repair on extracted parasitics), the
   recorded sign-off run of the development build, and the release run,
