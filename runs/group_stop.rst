@@ -234,7 +234,11 @@ This machine held no build of release 1.0, so R67 rebuilds its layout and
 closure ECO (``make layout eco`` on ``eefaf69``, detailed route on its pinned
 8 threads, with a 24 GB swap file, beside R68 on 4 threads). R69 (``make
 group-stop``) started on R67's database when R67 ended, 52 minutes before the
-end of the session, so it gives no result here.
+end of the session. Its first pass gave the same 85 misses as R64's (57 corner
+spacing on M3 and 12 on M2), since the routing is the same, but the tiled
+check took 3.6 minutes against about 35. Each miss with a held net released
+that net, and the second pass, with 125 nets to route, had not ended when
+the session did.
 
 R68 runs the RTL-level checks of the patched copy with the bench's final
 cases: every bench run passes, coverage 99.55% of lines and 99.25% of
@@ -259,7 +263,11 @@ R67   1.0's layout and closure ECO, rebuilt         done in 7 h 5 min: detailed 
                                                     R45, checks after its passes 5, 1, 0
 R68   bench, coverage, mutants of the patched copy  pass (bench 225 s, coverage 273 s,
                                                     mutants 572 s, 4 threads)
-R69   group_stop ECO with released nets and tiled   started on R67's database at the end of
-      checks                                        the session; no result
+R69   group_stop ECO with released nets and tiled   pass 1: router 8 after its 20 iterations
+      checks                                        (15 min); check in 26 boxes took 3.6 min
+                                                    and found 85 misses at the pass's nets;
+                                                    68 held nets released, 57 nets routed
+                                                    again, 0 blockages; pass 2 running at
+                                                    the end of the session
 ===== ============================================= ==========================================
 
